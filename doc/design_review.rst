@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through it. Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=latency``). Findings R17 to R20 came from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4-flit packet into an idle vault: the pointer chase spaces dequeues two cycles apart, so data flits reach the port at cycles 10, 12 and 14, beyond the 9-cycle limit.
+     - serious
+     - The limit applies to the header flit. Data flits follow at a fixed cadence of one every second cycle, stated in the interface.
+     - ``test=latency`` checks the header latency and the cadence and prints req_latency_cycles.
+   * - R2
+     - The dequeue pick waits on the enqueue grant of the same cycle, a path through arbitration, write mask, pick and address mux.
+     - serious
+     - Arbitration and next-tail allocation in cycle 1, registered; the pick reads a registered write-bank mask.
+     - Placed timing at SS of the trial netlist, with the two paths named in the run record.
+   * - R3
+     - A 2-flit packet into an empty queue whose next tail lands in the bank being written slips its header's pick by a cycle.
+     - minor
+     - A vault's next tail is never in the bank that it writes in the same cycle.
+     - ``test=latency`` with 2-flit packets into empty queues and queues holding one flit.
+   * - R4
+     - With one staging entry a slot is held 5 cycles, capping a vault at 0.2 flits per cycle against 0.17 of demand.
+     - minor
+     - STAGING_ENTRIES set within 2 to 5, confirmed by the workload run.
+     - ``test=workload``, req_flits_per_cycle at least 2.7.
+   * - R5
+     - After a core reset a new request reuses tag {0,5} while vault 9 still returns the old {0,5} response.
+     - serious
+     - Vault controllers are reset with rst_core_n; a response whose tag is not outstanding is dropped and counted.
+     - ``test=reset_core`` with the vault models reset alongside; ``test=errors`` with responses for tags not outstanding.
+   * - R6
+     - A link reset empties the FIFO after a packet's header has locked vault 7; the last flit never comes and vault 7 stays locked.
+     - serious
+     - The core side finishes a packet that it has started, so the reset takes effect at a packet boundary.
+     - ``test=reset_link`` at each phase of a packet's transfer between clocks.
+   * - R7
+     - A core reset tears packets: ingress passes a later data flit as a packet, egress leaves a response half sent.
+     - serious
+     - Ingress drops an open packet's tail after the flush; egress completes a partly sent response with an errored last flit.
+     - ``test=reset_core`` in mid-packet on ingress and egress, checking every packet at the ports.
+   * - R8
+     - A core reset alone reverts the vault map, and the next read goes to another vault.
+     - serious
+     - Register contents are reset only by rst_reg_n, synchronized into clk_core.
+     - ``test=reset_core`` checks the map and limits are kept; ``test=reset_reg`` checks their reset values.
+   * - R9
+     - Capture on functional clocks needs test_mode to toggle around each pattern, switching the root muxes between running clocks.
+     - serious
+     - test_mode stays 1 for the whole test; capture is one clk_shift pulse; shift constraints hold test_mode and leave scan_en free.
+     - Sign-off timing of mode shift; the scan shift simulation with a capture pulse.
+   * - R10
+     - The clk_reg tree is left out of the shift-mode match, so the register handshake sees about 300 ps of skew in test.
+     - minor
+     - clk_link and clk_reg trees are matched to clk_core within 60 ps.
+     - The insertion-delay script at every corner and mode.
+   * - R11
+     - A packet without a last flag never completes in the FIFO, so no packet starts and no credit returns.
+     - minor
+     - A packet ends at 4 flits, the error is counted, and flits up to the next last flag are dropped.
+     - ``test=errors`` with a missing last flag.
+   * - R12
+     - The macros do not fit: a bank row needs 86.9 um plus halos against 85, and four stacked pointer SRAMs need 168 um against 150.
+     - serious
+     - Strips narrowed; pointer SRAMs in two stacks of a mirrored pair on each side of the column; floorplan redrawn with halos.
+     - The floorplan script's placement and picture, and the floorplan check in CI.
+   * - R13
+     - The pointer SRAM was clocked early on the half of the chase that has time to spare.
+     - serious
+     - First plan +40 ps (late) on the pointer SRAMs; values set from the trial netlist's two halves.
+     - The offset table with both halves' slack from the placed trial netlist.
+   * - R14
+     - Request cycle 2 cannot close with 170 um of wire from the north link slot plus arbitration.
+     - serious
+     - The decode output is registered at the central column in cycle 0, so arbitration starts there.
+     - Placed timing at SS of the trial netlist.
+   * - R15
+     - Crossbar arbitration and data mux in one cycle along the east strip take about 702 ps.
+     - serious
+     - Arbitration in cycle 1 with registered grants, data in cycle 2.
+     - Placed timing at SS; ``test=latency`` prints rsp_latency_cycles.
+   * - R16
+     - One planned value per offset holds at one corner only, because buffer delay at FF is about half that at SS.
+     - serious
+     - Each offset is planned and measured at SS, TT and FF, within 15 ps; hold repair at FF is sized from the FF values.
+     - The offset script at SS, TT and FF in make signoff.
+   * - R17
+     - A core reset frees every tag while the link layer waits for answers to requests that it sent; the next response is taken for the oldest lost request and all later ones shift.
+     - serious
+     - Each link keeps its count of accepted, unanswered requests in clk_link and answers each with a single-flit errored response, in order, before any new response.
+     - ``test=reset_core`` checks one response per accepted request, in order, with the errored ones where the reset lost them.
+   * - R18
+     - Link credits have no start value: after a link reset alone the link layer may hold 22 credits against a 16-entry FIFO, or none.
+     - serious
+     - rst_link_n resets the link layer's credit logic too; both senders start at zero; each receiver pulses one credit per free entry once both FIFO halves are ready.
+     - ``test=reset_link`` counts 16 credits after the reset and checks that no flit arrives without a credit.
+   * - R19
+     - An idle link during a core reset: the flush drops flits up to the next last flag, so the first whole packet after the reset is lost, and packets sent during the reset too.
+     - serious
+     - Flush once; drop a tail only if a packet was open at the flush; keep later flits for the core.
+     - ``test=reset_core`` sends packets during and just after the reset and checks that each is delivered.
+   * - R20
+     - A 4-flit packet in banks 0, 1, 2, 1: flit 3's write in cycle 5 meets flit 1's read of bank 1, so flit 1 leaves at cycle 11, not 10.
+     - minor
+     - The next tail also avoids the bank of the previous flit of the same packet.
+     - ``test=latency`` with 4-flit packets into idle and busy queues checks the cadence.

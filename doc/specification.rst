@@ -1,0 +1,206 @@
+Specification of the SBS switch
+===============================
+
+The SBS switch is the shared-buffer request switch and response reorder unit on the logic die of a stacked DRAM cube with 4 serial links and 16 vaults. Requests from the links are decoded to a vault, stored in a buffer of 8 single-port banks that all vaults share, and kept as one linked list per vault. A scheduler reads up to 4 vault heads per cycle into per-vault staging queues that feed the vault request ports. Vault responses cross a 16-to-4 crossbar into a tag-indexed buffer per link and leave in request order. The block is one flat level, ``sbs``, in ASAP7 at 1.475 GHz, with about 86,000 placed cells and 24 SRAM macros.
+
+Everything that is seen at the ports and registers (formats, protocols, register map, latency definitions, error outcomes and reset behaviour) is given in Interface of the SBS switch and is not repeated here. This document gives the structure, the pipelines cycle by cycle, the sizes and margins and how they were derived, and the physical and clock plan.
+
+Function
+--------
+
+Each link delivers one 128-bit flit per clk_link cycle (16 lanes at 8 Gb/s). The four links together offer 4 flits per nanosecond, which is 4 x 0.678 = 2.712 flits per clk_core cycle. The block must carry at least 2.7 of them per cycle in each direction under uniform vault addresses.
+
+A request enters through its link's ingress buffer, a 16-entry dual-clock FIFO of 136-bit entries (flit and sideband). The core side starts a packet only when all its flits are present, decodes the vault from the header, allocates a tag from the link's pool of 32, and sends the flits to the enqueue unit. The enqueue unit writes up to 4 flits per cycle into the shared buffer, each at its vault's pre-allocated tail slot, together with a pointer word that names the vault's next tail. The dequeue scheduler follows each vault's list from its head and moves flits into that vault's staging queue, which feeds the vault request port.
+
+A response enters at a vault response port, crosses the crossbar to the link named by its tag, and is written into the link's reorder buffer at the entry {tag, flit number}. The reorder buffer is read in tag order, which is request order, one flit at a time, into the link's 8-entry egress FIFO, and from there onto the link.
+
+Units
+-----
+
+=========================== ===================== ======= ==============================================================================
+Unit                        Module                Count   Contents
+=========================== ===================== ======= ==============================================================================
+Link slot                   sbs_link              4       ingress, egress and reorder of one link, in the link's slot of the west strip
+Link ingress                sbs_link_ingress      4       input register, credit return, 16-entry FIFO, packet check, decode, parity check
+Link egress                 sbs_link_egress       4       8-entry FIFO, response credit counter, errored responses after a core reset
+Dual-clock FIFO             sbs_cdc_fifo          8       Gray pointers, storage in flops of the writer's clock
+Reorder                     sbs_reorder           4       tag pool with limit, reorder buffer of two 128x64 macros, in-order read-out
+Enqueue                     sbs_enqueue           1       input buffers, arbitration, vault lock, next-tail allocation
+Bank                        sbs_bank              8       flit SRAM, pointer SRAM, free-slot bitmap, free-slot prefetch queue
+Queue manager               sbs_queue_manager     1       head, tail and count of the 16 vault lists
+Dequeue scheduler           sbs_dequeue_scheduler 1       pick of up to 4 heads, pointer chase, dequeue lanes
+Staging                     sbs_staging           16      STAGING_ENTRIES-deep queue and vault request port register
+Response crossbar           sbs_response_xbar     1       vault response port registers, per-link round robin, 16-to-4 data mux
+Registers                   sbs_regs              1       register-port handshake, vault map, tag limits, status, counters
+=========================== ===================== ======= ==============================================================================
+
+Wrappers stand between the logic and every macro or special cell: sbs_sram_flit (fakeram_256x128), sbs_sram_pointer (fakeram7_256x32), sbs_sram_reorder (fakeregfile_128x64), sbs_clock_gate (integrated clock gate), sbs_clock_mux (test clock select at each root), sbs_sync (two-flop synchronizer) and sbs_reset_sync (reset synchronizer).
+
+Request pipeline
+----------------
+
+Cycle 0 is the cycle in which the header sits in the ingress FIFO's core-side output register. The header reaches the vault port register in cycle 8, which is 9 cycles counted from both ends, the specification's limit.
+
+======= ======================================================================================= ====================
+Cycle   Work                                                                                    Place
+======= ======================================================================================= ====================
+0       core-side output register; vault decode; tag allocation; wire to the central column     west to centre
+1       enqueue input buffer; arbitration; vault lock; next-tail allocation; registered          centre, west side
+2       pointer SRAM write at the tail slot; queue count and tail update                        centre
+3       flit SRAM write at the same slot; dequeue pick; pointer SRAM read address               banks, centre
+4       pointer SRAM data; 8-way bank mux; head register; flit SRAM read address; slot freed    centre
+5       flit SRAM data; 8-way bank mux; dequeue lane register                                   centre, east side
+6       wire stage east                                                                         east
+7       staging queue, bypassed when empty                                                      east
+8       vault request port register                                                             east edge
+======= ======================================================================================= ====================
+
+Every SRAM of a bank is accessed at most once per cycle. The flit SRAM is accessed exactly one cycle after the pointer SRAM, for writes and reads alike, so a schedule that is free of conflicts on the pointer SRAMs is free of them on the flit SRAMs, and the flit SRAMs can sit in the bank rows away from the queue manager. The writes of a cycle are decided and registered one cycle earlier, so the pick reads a registered write-bank mask and never waits on the enqueue grant of the same cycle. Writes have priority over reads.
+
+Linked lists. Each vault list has a head slot, a tail slot and a count. The tail is always a free slot that is already allocated to the vault. An enqueue writes the flit at the tail, writes the pointer word {next tail, last, tag, parity} at the same index of the same bank, and moves the tail to the next tail. A dequeue reads the pointer word at the head and moves the head to its next slot. A list is empty when its count is 0, and its head then equals its tail. At reset vault v owns the tail slot at index v / 8 of bank v mod 8.
+
+Pointer word (32 bits):
+
+======== ==============================================
+Bits     Field
+======== ==============================================
+[10:0]   next slot {bank[2:0], index[7:0]}
+[11]     last flit of the packet
+[18:12]  tag {link[1:0], tag[4:0]}
+[19]     even parity over bits [18:0]
+[31:20]  0
+======== ==============================================
+
+Next-tail rule. The next tail of a vault is never in the bank that the vault writes in the same cycle, nor in the bank of the previous flit of the same packet. The first part keeps a packet from conflicting with its own header's read (design review R3). The second keeps a four-flit packet from blocking its own read: without it the banks 0, 1, 2, 1 are legal, flit 3's write in cycle 5 lands on flit 1's read of bank 1 in the same cycle, and flit 1 slips by a cycle. Within these exclusions, the allocator spreads tails over the banks with the most free slots ready.
+
+Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when no allowed bank has a free slot ready.
+
+Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list, only into staging with a free entry, and never a vault picked in the previous cycle. The rotation of priority among the vaults moves each cycle. A staging entry is reserved at the pick and returned when its flit leaves the staging queue for the port register.
+
+Data-flit cadence. The pointer chase (head register, pick, pointer SRAM address; pointer SRAM data, bank mux, head register) takes two cycles, so a vault dequeues at most every second cycle. Without contention the data flits of a packet reach the vault port at cycles 10, 12 and 14 (design review R1). One tail slot per queue is a requirement, so the chase is not widened.
+
+Free slots. Each bank keeps a 256-bit bitmap of free slots in flops and a free-slot prefetch queue, filled from the bitmap by a find-first search. The search is thereby out of the enqueue cycle. A dequeued slot returns to the bitmap in cycle 4.
+
+Buffer occupancy. Every flit in the buffer belongs to a request that holds a tag, and a request has at most 4 flits, so the buffer holds at most 4 x 32 x 4 = 512 flits plus 16 tails, which is 528 of its 2,048 slots. The buffer therefore never fills in legal operation, and enqueue never waits for space.
+
+Response pipeline
+-----------------
+
+Cycle 0 is the cycle in which a response flit sits in its vault response port register. The flit is written into the egress FIFO at the edge that starts cycle 7, which is 8 cycles counted from both ends, the specification's limit.
+
+======= ================================================================================== ====================
+Cycle   Work                                                                               Place
+======= ================================================================================== ====================
+0       vault response port register                                                       east edge
+1       per-link round-robin arbitration over the vaults whose head flit is for the link   middle of east strip
+2       crossbar data mux with the registered select                                       east strip
+3       wire stage west                                                                    centre
+4       reorder SRAM write at {tag, beat}; valid bit                                       west strip
+5       in-order pick of the head entry; reorder SRAM read address                         west strip
+6       reorder SRAM read data                                                             west strip
+7       egress FIFO entry and write pointer written                                        west strip
+======= ================================================================================== ====================
+
+Arbitration (cycle 1) and the data mux (cycle 2) take separate cycles because together they need about 700 ps along the east strip (design review R15). No backpressure comes from the reorder buffer: each outstanding tag has its 4 entries reserved. Flits of two responses for one link may interleave. Each lands in its own tag's entries.
+
+Reorder buffer. Each link's buffer holds 32 tags of up to 4 flits in two 128x64 1R1W macros side by side (entry {tag[4:0], beat[1:0]}, 128 bits). Per entry it keeps a valid bit, per tag a write beat count and a done flag. Tags are allocated in ring order, so request order is tag order. The in-order read-out looks at the valid bit of the head entry, reads it, clears the bit and advances to the next beat, or to the next tag after a last flit, which frees the tag. The read-out never overruns the egress FIFO, because it counts the free entries less the reads in flight.
+
+Tag pool. The pool bounds the outstanding requests of a link at min(TAG_LIMIT, 32). A response flit is taken as outstanding only if its tag lies between the head and the allocation pointer of the ring and its response is not done.
+
+Link buffers and crossings
+--------------------------
+
+Each dual-clock FIFO stores its entries in flops of the writer's clock, with a clock gate per entry, and passes Gray-coded pointers through two-flop synchronizers. The ingress FIFO is written by clk_link and read by clk_core; the egress FIFO the other way round. The link side of the ingress samples rx_* into an input register and writes the FIFO one clk_link cycle later. The link side of the egress loads tx_* from the FIFO at the third clk_link edge after the entry was written. These fixed structures define the crossing times that the latency definitions of the interface use.
+
+Credit loop, ingress. From the link layer's flit to the returned credit: port input register (1 clk_link cycle), FIFO write (1), pointer synchronizer into clk_core and the read (3 clk_core cycles, about 2 clk_link cycles), read pointer synchronizer back into clk_link (2 to 3), credit register (1) and the link layer's own turnaround (at least 1): about 9 clk_link cycles. The 16 entries cover the loop at one flit per cycle with 7 entries to spare, which also covers the packet rule (a packet starts only when all its flits are present).
+
+Credit loop, egress. From the reorder pick to the returned free entry: pick and read (2 clk_core cycles), FIFO write, pointer synchronizer and output register (3 clk_link cycles, about 4.4 clk_core), read pointer synchronizer back (3 clk_core): about 10 clk_core cycles, in which the link drains 6.8 flits at full rate. The 8 entries cover it.
+
+Tag loop. A link needs about 0.27 requests per clk_core cycle at full rate with packets of 2.5 flits on average. 32 tags cover a round trip of 32 / 0.27 = 118 cycles, of which the block uses about 9 + 3 + 8 + 6 = 26 (request pipeline, ingress crossing, response pipeline, read-out of a 4-flit response), leaving about 90 cycles for the vault controller.
+
+Staging size. A staging entry is held from the pick (cycle 3) until its flit moves to the port register (cycle 8), at least 5 cycles. With STAGING_ENTRIES = S a vault can take at most S / 5 flits per cycle. The uniform demand is 2.712 / 16 = 0.17 flits per cycle per vault, so S = 1 (0.2) leaves no room for bursts or for the chase spacing, and the requirements state that throughput then falls below link rate (design review R4). S is set within 2 to 5 after the first synthesis (see Sizing).
+
+Bank load. At full rate 2.712 writes and 2.712 reads per cycle fall on 8 banks, which keeps each bank 68% busy. Bank conflicts therefore set the pace, and the next-tail allocator spreads tails so that the scheduler has choices.
+
+Registers and counters
+----------------------
+
+The register contents live in clk_core, in the register reset domain (rst_reg_n through a synchronizer into clk_core), so a core reset alone keeps them (design review R8). The register-port handshake runs in clk_reg. The request and the held address and data cross into clk_core qualified by the synchronized request level; done returns the same way. Error events are counted in clk_core. The overflow bits are detected in clk_link and cross as sticky levels.
+
+Resets
+------
+
+Every flop uses a synchronous reset, because ASAP7 scan flops have none. Each asynchronous reset input is synchronized into its domain by a two-flop reset synchronizer, so a reset takes effect two clock edges after it is asserted and ends two edges after it is released. Every clock runs during reset.
+
+Minimum lengths. rst_core_n must clear the core pipeline (2 clk_core edges of synchronizer, then one edge), be seen by each link side through a synchronizer of the synchronized core reset into clk_link (3 clk_link edges), let the link sides flush, and have the flushed pointers cross back (3 clk_core edges): about 2 x 0.678 + 3 x 1.0 + 3 x 0.678 = 6.4 ns. The minimum of 20 ns gives three times that. rst_link_n needs its own synchronizer (2 clk_link edges) and the view of the core sides (3 clk_core edges), about 4 ns, and has the same minimum of 20 ns. rst_reg_n needs the clk_reg synchronizer (2 edges, 20 ns) and the core-side copy (2 clk_core edges), so its minimum is 60 ns, three clk_reg cycles beyond the synchronizer. The core sides wait for the link sides' ready levels after any reset, so a reset longer than the minimum only delays the restart.
+
+Core reset alone. The link sides of the FIFOs are not reset. Each link side sees the core reset through the synchronizer above, and ingress and egress of a link act in the same clk_link cycle. The ingress side moves its write pointer back to the state that the core side resets to and decides whether an open packet's tail must be dropped. The egress side moves its read pointer back likewise, takes the count of accepted, unanswered requests as the number of errored responses to send, and completes a partly sent response. While the core is in reset each core side holds its pointer at reset and ignores its synchronized view of the other side, so it never sees a stale pointer after the reset ends. Credits restart once the link side sees the core out of reset.
+
+Link reset alone. The core sides see the link reset through a synchronizer. The ingress core side finishes a packet that it has started from the FIFO storage, which the link reset does not clear, then holds its read pointer at reset until it sees the link side ready. The egress core side flushes its FIFO and discards the responses of every request outstanding at that moment as the reorder buffer reads them out, so every tag comes free.
+
+Register reset alone. The register contents return to their reset values in the clk_core cycle in which the synchronized reset arrives. The handshake in clk_reg is cleared and reg_ack is 0.
+
+Resolved review cases
+---------------------
+
+Four cases found after the first review changed the plan. They are part of this specification and of Interface of the SBS switch.
+
+* A core reset used to free every tag while the link layer still waited for the answers to requests that it had sent. The block now keeps each link's count of accepted, unanswered requests in clk_link and answers each one with a single-flit errored response, in order, before any new response.
+* The link credits had no start value. Both senders now start at zero credits after their reset, the link layer is reset by rst_link_n, and each receiver pulses one credit per free entry once both halves of its FIFO are ready.
+* A core reset used to drop flits up to the next last flag even when no packet was open, losing a whole packet, and to lose packets sent during the reset. The link side now flushes once, drops a tail only if a packet was open at the flush, and keeps later flits for the core.
+* A four-flit packet could block its own read (next-tail rule above).
+
+Sizing
+------
+
+The size moves with STAGING_ENTRIES, the depth of the 16 staging queues (each entry 136 bits). It is set within 2 to 5 to come nearest to 86,000 placed cells, once the workload run confirms throughput at that value. The count at the first synthesis and the chosen value are recorded in the run records.
+
+Floorplan
+---------
+
+The outline is 1 wide by 2 tall, so the west and east edges are long enough for the link and vault pins. Utilization is (standard-cell area + macro area) / core area, taken on the scan netlist before placement, and starts at 62%. Macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 42.0 + 8 x 8.36 x 33.6 = 16,290 um2. The core size follows from the measured standard-cell area A as W = sqrt((A + 16,290) / 0.62 / 2) and H = 2W. The layout flow prints this derivation, and the outline is fixed at RTL freeze from it.
+
+================= =========================================================================================================
+Region            Contents
+================= =========================================================================================================
+west strip        four link slots, link 0 to the north, each with its ingress and egress FIFOs and its pair of reorder macros;
+                  the register port at the north-west corner
+north bank row    flit SRAMs of banks 0 to 3, flush with the core edge, two mirrored pairs around shared pin channels
+south bank row    flit SRAMs of banks 4 to 7, likewise
+centre band       a central column with the enqueue logic (west side), queue manager and dequeue scheduler (middle) and the
+                  dequeue lanes (east side); the pointer SRAMs on both sides of it, two stacks of a mirrored pair on each side,
+                  pins toward the column, so that the pointer chase runs within about 50 um
+east strip        16 vault slots, vault 0 to the north, each with its staging queue and port registers; the crossbar's per-link
+                  muxes run along it
+================= =========================================================================================================
+
+Macro pins are on one long edge on M4, so macros face their logic and are placed in mirrored pairs around shared pin channels, with room for about five hold buffers per input pin. Each macro keeps a halo of 2 um.
+
+Pins. The east edge carries 16 x 276 = 4,416 signal pins, the west edge 4 x 276 = 1,104 and the north edge about 150. A vault slot is one sixteenth of the core height (about 20 um). At a pitch of 2 tracks on M4 and M6 it offers about 340 positions against 276 pins. Link pins stand in their link's slot, the register port at the north-west corner, clk_core and clk_link in the middle of the west edge.
+
+Power. Rails on M1 and M2, straps on M5 and M6 (macro grids on M5 over the SRAMs' M4 pins), M7 straps where vias need them, and wide M8 and M9 straps. Signal routing ends on M7. For static IR analysis each macro counts at its specification figure, active every cycle (256x128 3.0 mW, 256x32 1.2 mW, 128x64 1.5 mW, 45.6 mW in all), and the logic adds about 40 mW. Supplies enter from the parent's bumps, modelled as source points on the M9 straps at a 40 um pitch for each net. The static drop limit is 3% on VDD and on VSS.
+
+Clocking
+--------
+
+======== ========== ==================================================================
+Clock    Period     Setup uncertainty (3%), hold uncertainty 8 ps
+======== ========== ==================================================================
+clk_core 678 ps     20.34 ps
+clk_link 1,000 ps   30 ps
+clk_reg  10 ns      300 ps
+clk_shift 5 ns      150 ps (mode shift only)
+======== ========== ==================================================================
+
+Each functional clock enters through a clock mux at its root that selects clk_shift when test_mode is 1. test_mode is static for a whole test, so the muxes never switch between running clocks. Clock gates are integrated clock gate cells behind sbs_clock_gate, with the test enable on scan_en. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, and 10% on the SRAMs, whose views are typical only, so every SRAM figure is an estimate. Hold is checked at SS and FF.
+
+Trees are built per domain from the mux at the root. Insertion delay is at most 380 ps on clk_core and clk_link, and skew within a domain at most 60 ps apart from scheduled offsets. The clk_link and clk_reg trees are matched to the clk_core insertion delay within 60 ps, because in mode shift all three run from clk_shift and the crossings become same-clock paths (design review R10).
+
+Port budgets. The link ports have 400 ps of the 1,000 ps outside, so the block's input and output registers stand at the pins, with about 570 ps inside less the tree's skew. The vault ports have 340 ps of 678 ps outside, leaving 318 ps after uncertainty, so the vault request port registers and response port registers stand at the east edge and drive or take the pins through at most a buffer. The register port has 5 ns each way of 10 ns.
+
+Scheduled clock offsets are applied after the tree by moving sinks to taps of chosen delay. The SRAM clock pins are taken off the tree before it is built and hung on it at their planned taps. The offset table, with each offset's sinks, reason and planned value at SS, TT and FF, is frozen from the placed trial netlist's paths before the first clock tree.
+
+Test
+----
+
+Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. Each chain lies inside one clock domain, holds at most 1,200 flops and never ends on a synchronizer's first stage. The number of chains, SCAN_CHAINS in the package, is fixed at the trial netlist. test_mode is 1 for the whole test and capture is one clk_shift pulse at scan_en 0 (design review R9). The shift mode is timed at 200 MHz at both corners, with test_mode held at 1 and scan_en free.
