@@ -37,12 +37,24 @@
   ],
   "bench": {
     "top": "sbs_tb",
-    "files": ["tb/sbs_tb.sv"],
+    "files": ["tb/sbs_tb_pkg.sv", "tb/sbs_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_reg",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+29 +seed=2",
+      "+test=errors",
+      "+test=map_limits",
+      "+test=backpressure",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sbs_model.py",
