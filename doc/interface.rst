@@ -126,7 +126,7 @@ Link protocol
 
 Both directions use credits. A sender holds a count of credits, starts at zero after its reset, spends one for each flit that it sends, and gains one for each one-cycle pulse of the matching credit signal. It never sends without a credit. Credit pulses come at most one per cycle.
 
-Requests (rx). The block's ingress buffer holds 16 flits. Once both the link side and the core side of link i are out of reset, the block pulses ``link{i}_rx_credit`` once for each free entry that the link layer does not already hold a credit for, so after a reset the link layer receives exactly 16 credits. Each flit that the core takes out of the buffer returns one credit. The link layer may send one flit per cycle. The core starts a packet only when all of its flits are in the buffer, so a packet leaves on a vault port without gaps caused by the link.
+Requests (rx). The block's ingress buffer holds 16 flits, counted up to and including the core-side output register. Once both the link side and the core side of link i are out of reset, the block pulses ``link{i}_rx_credit`` once for each free entry that the link layer does not already hold a credit for, so after a reset the link layer receives exactly 16 credits. A flit returns its credit when it leaves the output register for the enqueue unit, so a header that waits there (for a tag, say) holds its entry, and the link layer never holds more than 16 credits and flits in the buffer together. The link layer may send one flit per cycle. The core starts a packet only when all of its flits are in the buffer, so a packet leaves on a vault port without gaps caused by the link.
 
 Responses (tx). The block sends a response flit only while it holds a response credit. The link layer pulses ``link{i}_tx_credit`` once for each free entry of its own receive buffer. The block counts up to 31 credits, and a link layer must not grant more. Full rate needs at least 4 credits in circulation.
 
@@ -139,7 +139,7 @@ Both vault ports use valid and ready. A flit moves in a cycle in which valid and
 
 On a request port, the flits of one packet leave in order and without flits of another packet between them. Without contention they leave one every second cycle behind the header (see Latency). A vault controller sees at most 32 outstanding requests from each link.
 
-On a response port, a vault controller sends the flits of one response in order and without flits of another response between them, and ends it with last. Responses of different requests may come back in any order and on any vault port. A vault controller must answer each request exactly once.
+On a response port, rsp_ready may be 0 in any cycle, because the crossbar's links are shared. A vault controller sends the flits of one response in order and without flits of another response between them, and ends it with last. Responses of different requests may come back in any order and on any vault port. A vault controller must answer each request exactly once.
 
 Vault controllers are reset by rst_core_n together with the block. This is an integration requirement: no response from before a core reset may reach the block after it.
 
@@ -193,9 +193,11 @@ Address      Name                         Access  Reset         Fields
 
 Counters saturate at 0xFFFF. A write to a counter clears it whatever the data (RW1C here means any write clears). A count that occurs in the cycle of the clear is lost.
 
-STATUS[3:0] are set when a flit arrives on a link whose ingress buffer is full, and are cleared only by rst_link_n. STATUS[7:4] are 1 while both halves of link i are out of reset and credits flow. STATUS[8] is 1 while the core is in reset.
+STATUS[3:0] are set when a flit arrives on a link whose ingress buffer is full, and are cleared only by rst_link_n. STATUS[7:4] are 1 while both halves of link i are out of reset and the link's credit logic runs, whatever its tag limit. STATUS[8] is 1 while the core is in reset.
 
-VAULT_MAP during traffic. Each packet is decoded once, from its header, with the map in force in the clk_core cycle in which the header leaves the ingress buffer, so all its flits go to one vault. A packet accepted at the link port after reg_ack of the write has risen uses the new map. A packet whose header left on a vault port before reg_req rose used the old map. For the others either map is correct.
+Register fields read back as written (all 5 bits of SHIFT and all 6 bits of LIMIT, also values above 28 and 32), and unused bits read 0.
+
+VAULT_MAP during traffic. Each packet is decoded once, from its header, with the map in force in the clk_core cycle in which the header leaves the ingress buffer, so all its flits go to one vault. A packet whose last flit is accepted at the link port after reg_ack of the write has risen uses the new map. A packet whose header left on a vault port before reg_req rose used the old map. For the others either map is correct.
 
 TAG_LIMIT. A LIMIT of 0 stops new requests on the link, and values above 32 are taken as 32. Tags are allocated in order, so the limit bounds the count of outstanding requests, from the header's entry into the core until the last flit of its response has been read out. When the limit is lowered below the current count, the outstanding requests complete normally, and the next request waits until the count has fallen below the new limit. Requests are never lost or reordered by a limit change. A waiting header holds its link's ingress buffer, which then returns no credits until it moves.
 
@@ -205,7 +207,8 @@ Errors
 ================================================ ==========================================================================
 Case                                             Outcome
 ================================================ ==========================================================================
-rx flit with bad parity                          counted in RX_PARITY_ERRORS; the flit is passed on unchanged
+rx flit with bad parity                          counted in RX_PARITY_ERRORS; the flit is passed on unchanged; flits that the block
+                                                 drops are not checked
 packet reaches 4 flits without a last flag       the 4th flit ends it (req_last 1 at the vault); counted in RX_LENGTH_ERRORS;
                                                  later flits up to and including the next last flag are dropped, and their
                                                  credits are returned
@@ -234,12 +237,12 @@ rst_link_n  20 ns           the link halves of the 8 link buffers, both credit c
 rst_reg_n   60 ns           the register-port handshake and the register contents, including the counters
 =========== =============== ====================================================================================
 
-The minimum lengths cover the synchronizers into each domain that the reset must reach (two or three cycles of each clock), the flush of the link buffers described below, and a margin. After a reset ends, the first access on every port may come in the next cycle of its clock. The block holds the port in its reset state until it can take it.
+The minimum lengths cover the synchronizers into each domain that the reset must reach (two or three cycles of each clock), the flush of the link buffers described below, and a margin. A port enters its reset state within 4 cycles of its own clock after its reset input falls, and within 8 clk_link cycles for the link ports under rst_core_n, which crosses two synchronizers. A packet whose last flit arrives in that window may be delivered or lost to the flush, and if it is lost it gets an errored response. After a reset ends, the first access on every port may come in the next cycle of its clock. The block holds the port in its reset state until it can take it.
 
 Core reset alone (rst_core_n):
 
 * Registers keep their contents.
-* Ingress. When the link side of link i sees the core reset, it flushes the ingress buffer once and returns a credit for every flit that it drops, as soon as the core is out of reset. If the last flit that it received before the flush left a packet open, it also drops the flits up to and including that packet's last flag (or its 4th flit). Flits that arrive during the reset are otherwise kept in the buffer and are decoded once the core is out of reset. No new credits are given while the core is in reset.
+* Ingress. When the link side of link i sees the core reset, it flushes the ingress buffer once and returns a credit for every flit that it drops, as soon as the core is out of reset. If the last flit that it received before the flush left a packet open, it also drops the flits up to and including that packet's last flag (or its 4th flit). Such a packet was accepted with its header, so it is answered with one errored response like every other request that the flush loses. Flits that arrive during the reset are otherwise kept in the buffer and are decoded once the core is out of reset. No new credits are given while the core is in reset.
 * Egress. The link side flushes the egress buffer. A response that is partly sent on the link is completed with one flit with last and error set. Then, for every request that the link accepted before the flush and that has not been answered, the link side sends one single-flit response with last and error set, in request order, before any response from the core. The block keeps the count of accepted, unanswered requests of each link in clk_link for this.
 * Vault ports: req_valid and rsp_ready are 0 while the core is in reset.
 
@@ -267,7 +270,7 @@ vault{j}_rsp_ready           0                     as in operation       as in o
 reg_ack                      as in operation       as in operation       0
 ============================ ===================== ===================== =====================
 
-All resets together (power-up) leave the block empty, with no credits given until every reset has ended and 16 request credits per link given after that.
+All resets together (power-up) leave the block empty, with no credits given until rst_core_n and rst_link_n have ended and 16 request credits per link given after that. rst_reg_n does not hold the link ports. A tx_credit pulse in the first clk_link cycle after rst_link_n ends is counted.
 
 Test
 ----
