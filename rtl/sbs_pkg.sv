@@ -56,4 +56,7 @@ package sbs_pkg;
   parameter logic [5:0] TAG_LIMIT_RESET = 6'd32;
   parameter int COUNTER_BITS = 16;
 
+  // request path
+  parameter int DEQUEUE_LANES = 4;
+
 endpackage

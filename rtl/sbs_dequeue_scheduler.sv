@@ -1,0 +1,300 @@
+module sbs_dequeue_scheduler
+  import sbs_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+  input  logic                                         scan_en,
+
+  // queue state, cycle 3
+  input  logic [VAULTS-1:0]                            nonempty,
+  input  logic [VAULTS-1:0][BANKS-1:0]                 head_bank,
+  input  logic [VAULTS-1:0][INDEX_BITS-1:0]            head_index,
+  input  logic [BANKS-1:0]                             write_bank_mask,
+  output logic [VAULTS-1:0]                            picked,
+
+  // pointer SRAM reads, cycle 3
+  output logic [BANKS-1:0]                             read_valid,
+  output logic [BANKS-1:0][INDEX_BITS-1:0]             read_index,
+
+  // bank data, cycles 4 and 5
+  input  logic [BANKS-1:0][POINTER_BITS-1:0]           pointer_rdata,
+  input  logic [BANKS-1:0][FLIT_BITS-1:0]              flit_rdata,
+
+  // staging, cycle 7
+  input  logic [VAULTS-1:0]                            credit_return,
+  output logic [DEQUEUE_LANES-1:0]                     lane_valid,
+  output logic [DEQUEUE_LANES-1:0][VAULT_BITS-1:0]     lane_vault,
+  output logic [DEQUEUE_LANES-1:0][FLIT_BITS-1:0]      lane_data,
+  output logic [DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]  lane_tag,
+  output logic [DEQUEUE_LANES-1:0]                     lane_last
+);
+
+  localparam int CREDIT_BITS = $clog2(STAGING_ENTRIES + 1);
+  localparam int RANK_BITS = $clog2(BANKS);
+  localparam int HALF = BANKS / 2;
+  localparam int LAST_BIT = SLOT_BITS;
+  localparam int TAG_LSB = SLOT_BITS + 1;
+
+  function automatic logic [2*VAULTS-1:0] lowest_set(input logic [2*VAULTS-1:0] value);
+    logic [2*VAULTS-1:0] below;
+    below = value;
+    for (int shift = 1; shift < 2 * VAULTS; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return value & ~(below << 1);
+  endfunction
+
+  // four or more of eight, as two thermometers of four
+  function automatic logic lanes_full(input logic [BANKS-1:0] ahead);
+    logic [1:0][DEQUEUE_LANES:0] at_least;
+    for (int h = 0; h < 2; h++) begin
+      logic [HALF-1:0] part;
+      part = ahead[h*HALF +: HALF];
+      at_least[h][0] = 1'b1;
+      at_least[h][1] = |part;
+      at_least[h][2] = (part[0] & part[1]) | (part[0] & part[2]) | (part[0] & part[3]) | (part[1] & part[2]) | (part[1] & part[3]) | (part[2] & part[3]);
+      at_least[h][3] = (part[0] & part[1] & part[2]) | (part[0] & part[1] & part[3]) | (part[0] & part[2] & part[3]) | (part[1] & part[2] & part[3]);
+      at_least[h][4] = &part;
+    end
+    lanes_full = 1'b0;
+    for (int low = 0; low <= DEQUEUE_LANES; low++) begin
+      lanes_full = lanes_full | (at_least[0][low] & at_least[1][DEQUEUE_LANES - low]);
+    end
+  endfunction
+
+  logic [VAULTS-1:0][CREDIT_BITS-1:0]           credits;
+  logic [VAULTS-1:0][CREDIT_BITS-1:0]           credits_next;
+  logic [VAULTS-1:0]                            credit_ok;
+  logic [VAULTS-1:0]                            vault_first;
+  logic [BANK_BITS-1:0]                         bank_pointer;
+  logic [BANK_BITS-1:0]                         bank_pointer_next;
+  logic [BANKS-1:0][BANKS-1:0]                  bank_ahead;
+
+  logic [VAULTS-1:0]                            eligible;
+  logic [BANKS-1:0][VAULTS-1:0]                 request;
+  logic [BANKS-1:0][VAULTS-1:0]                 grant;
+  logic [BANKS-1:0][2*VAULTS-1:0]               grant_rotated;
+  logic [BANKS-1:0]                             available;
+  logic [BANKS-1:0]                             selected;
+  logic [VAULTS-1:0]                            picked_next;
+  logic [BANKS-1:0][VAULT_BITS-1:0]             pick_vault_next;
+
+  logic [BANKS-1:0]                             pick_valid;
+  logic [BANKS-1:0][VAULT_BITS-1:0]             pick_vault;
+  logic [BANKS-1:0][RANK_BITS:0]                pick_rank;
+  logic [DEQUEUE_LANES-1:0][BANKS-1:0]          pick_lane;
+
+  logic [DEQUEUE_LANES-1:0]                     meta_valid_next;
+  logic [DEQUEUE_LANES-1:0][VAULT_BITS-1:0]     meta_vault_next;
+  logic [DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]  meta_tag_next;
+  logic [DEQUEUE_LANES-1:0]                     meta_last_next;
+  logic [DEQUEUE_LANES-1:0]                     meta_valid;
+  logic [DEQUEUE_LANES-1:0][BANKS-1:0]          meta_bank;
+  logic [DEQUEUE_LANES-1:0][VAULT_BITS-1:0]     meta_vault;
+  logic [DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]  meta_tag;
+  logic [DEQUEUE_LANES-1:0]                     meta_last;
+
+  logic [DEQUEUE_LANES-1:0][FLIT_BITS-1:0]      dequeue_data_next;
+  logic [DEQUEUE_LANES-1:0]                     dequeue_valid;
+
+  // eligible vaults
+  always_comb begin
+    for (int v = 0; v < VAULTS; v++) begin
+      eligible[v] = nonempty[v] & ~picked[v] & credit_ok[v];
+    end
+  end
+
+  // one head per bank, rotating priority among the vaults
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int v = 0; v < VAULTS; v++) begin
+        request[b][v] = eligible[v] & head_bank[v][b];
+      end
+      grant_rotated[b] = lowest_set({request[b], request[b] & vault_first});
+      grant[b] = grant_rotated[b][2*VAULTS-1:VAULTS] | grant_rotated[b][VAULTS-1:0];
+      available[b] = (|request[b]) & ~write_bank_mask[b];
+    end
+  end
+
+  // at most one bank per lane, rotating priority among the banks
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      selected[b] = available[b] & ~lanes_full(available & bank_ahead[b]);
+    end
+  end
+
+  // pointer SRAM read address
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_valid[b] = selected[b];
+      read_index[b] = '0;
+      for (int v = 0; v < VAULTS; v++) begin
+        read_index[b] = read_index[b] | ({INDEX_BITS{grant[b][v]}} & head_index[v]);
+      end
+    end
+  end
+
+  // pick registers
+  always_comb begin
+    picked_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      picked_next = picked_next | ({VAULTS{selected[b]}} & grant[b]);
+      pick_vault_next[b] = '0;
+      for (int v = 0; v < VAULTS; v++) begin
+        pick_vault_next[b] = pick_vault_next[b] | ({VAULT_BITS{grant[b][v]}} & VAULT_BITS'(v));
+      end
+    end
+  end
+
+  assign bank_pointer_next = bank_pointer + 1'b1;
+
+  // Staging credits. The return is registered in the staging slot, so a credit stays reserved until the
+  // cycle after its flit enters the port register.
+  always_comb begin
+    for (int v = 0; v < VAULTS; v++) begin
+      credits_next[v] = credits[v] - CREDIT_BITS'(picked[v]) + CREDIT_BITS'(credit_return[v]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vault_first <= '1;
+      bank_pointer <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int other = 0; other < BANKS; other++) begin
+          bank_ahead[b][other] <= other < b;
+        end
+      end
+      picked <= '0;
+      pick_valid <= '0;
+      credits <= {VAULTS{CREDIT_BITS'(STAGING_ENTRIES)}};
+      credit_ok <= '1;
+    end else begin
+      vault_first <= vault_first[VAULTS-1] ? '1 : vault_first << 1;
+      bank_pointer <= bank_pointer_next;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int other = 0; other < BANKS; other++) begin
+          bank_ahead[b][other] <= BANK_BITS'(other) - bank_pointer_next < BANK_BITS'(b) - bank_pointer_next;
+        end
+      end
+      picked <= picked_next;
+      pick_valid <= selected;
+      credits <= credits_next;
+      for (int v = 0; v < VAULTS; v++) begin
+        credit_ok[v] <= credits_next[v] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_vault <= pick_vault_next;
+  end
+
+  // cycle 4: lanes in bank order, then tag and last from the pointer word
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      pick_rank[b] = '0;
+      for (int other = 0; other < b; other++) begin
+        pick_rank[b] = pick_rank[b] + (RANK_BITS + 1)'(pick_valid[other]);
+      end
+      for (int lane = 0; lane < DEQUEUE_LANES; lane++) begin
+        pick_lane[lane][b] = pick_valid[b] & (pick_rank[b] == (RANK_BITS + 1)'(lane));
+      end
+    end
+    for (int lane = 0; lane < DEQUEUE_LANES; lane++) begin
+      meta_valid_next[lane] = |pick_lane[lane];
+      meta_vault_next[lane] = '0;
+      meta_tag_next[lane] = '0;
+      meta_last_next[lane] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        meta_vault_next[lane] = meta_vault_next[lane] | ({VAULT_BITS{pick_lane[lane][b]}} & pick_vault[b]);
+        meta_tag_next[lane] = meta_tag_next[lane] | ({PORT_TAG_BITS{pick_lane[lane][b]}} & pointer_rdata[b][TAG_LSB +: PORT_TAG_BITS]);
+        meta_last_next[lane] = meta_last_next[lane] | (pick_lane[lane][b] & pointer_rdata[b][LAST_BIT]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_valid <= '0;
+      meta_bank <= '0;
+    end else begin
+      meta_valid <= meta_valid_next;
+      meta_bank <= pick_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_vault <= meta_vault_next;
+    meta_tag <= meta_tag_next;
+    meta_last <= meta_last_next;
+  end
+
+  // cycle 5: flit data into the dequeue lanes
+  always_comb begin
+    for (int lane = 0; lane < DEQUEUE_LANES; lane++) begin
+      dequeue_data_next[lane] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        dequeue_data_next[lane] = dequeue_data_next[lane] | ({FLIT_BITS{meta_bank[lane][b]}} & flit_rdata[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dequeue_valid <= '0;
+      lane_valid <= '0;
+    end else begin
+      dequeue_valid <= meta_valid;
+      lane_valid <= dequeue_valid;
+    end
+  end
+
+  // cycles 5 and 6: lane registers, gated per lane
+  for (genvar lane = 0; lane < DEQUEUE_LANES; lane++) begin : g_lane
+    logic                     dequeue_clk;
+    logic                     east_clk;
+    logic [VAULT_BITS-1:0]    dequeue_vault;
+    logic [FLIT_BITS-1:0]     dequeue_data;
+    logic [PORT_TAG_BITS-1:0] dequeue_tag;
+    logic                     dequeue_last;
+    logic [VAULT_BITS-1:0]    east_vault;
+    logic [FLIT_BITS-1:0]     east_data;
+    logic [PORT_TAG_BITS-1:0] east_tag;
+    logic                     east_last;
+
+    sbs_clock_gate u_dequeue_gate (
+      .clk        (clk),
+      .enable     (meta_valid[lane]),
+      .test_enable(scan_en),
+      .clk_gated  (dequeue_clk)
+    );
+
+    always_ff @(posedge dequeue_clk) begin
+      dequeue_vault <= meta_vault[lane];
+      dequeue_data <= dequeue_data_next[lane];
+      dequeue_tag <= meta_tag[lane];
+      dequeue_last <= meta_last[lane];
+    end
+
+    sbs_clock_gate u_east_gate (
+      .clk        (clk),
+      .enable     (dequeue_valid[lane]),
+      .test_enable(scan_en),
+      .clk_gated  (east_clk)
+    );
+
+    always_ff @(posedge east_clk) begin
+      east_vault <= dequeue_vault;
+      east_data <= dequeue_data;
+      east_tag <= dequeue_tag;
+      east_last <= dequeue_last;
+    end
+
+    assign lane_vault[lane] = east_vault;
+    assign lane_data[lane] = east_data;
+    assign lane_tag[lane] = east_tag;
+    assign lane_last[lane] = east_last;
+  end
+
+endmodule
