@@ -167,7 +167,7 @@ Both latencies are fixed when there is no contention, because the vault controll
 
 Request latency. Let L be the rising clk_link edge at which the last flit of a packet is sampled on ``link{i}_rx_*``. The flit is written into the ingress buffer at the next clk_link edge, L + 1,000 ps. The header is in the buffer's core-side output register from the third rising clk_core edge after that write; call it E0. If E8 is the clk_core edge at which the header first appears on ``vault{j}_req_*`` (valid high after the edge), the request latency is the number of clk_core edges from E0 to E8, both counted, which equals the smallest whole number of cycles not less than (E8 - L - 1,000 ps) / 678 ps, less 2. The limit is 9 cycles and the design gives exactly 9 without contention.
 
-Data-flit cadence. Without contention, data flit k (k = 1 to 3) of a packet appears on the vault port 2k cycles after the header, at cycles 10, 12 and 14 of the count above, provided the vault takes each flit in the cycle that it appears.
+Data-flit cadence. Without contention, data flit k (k = 1 to 3) of a packet appears on the vault port 2k cycles after the header, provided the vault takes each flit in the cycle that it appears. With the header in pipeline cycle 8, the data flits are in cycles 10, 12 and 14, which are 11, 13 and 15 in the latency count above.
 
 Response latency. Let E0 be the clk_core edge at which a response flit moves on ``vault{j}_rsp_*``, and T the clk_link edge at which that flit first appears on ``link{i}_tx_*``. The flit is written into the egress buffer at the seventh clk_core edge after E0, and reaches the link port at the third clk_link edge after that write, provided the block holds a response credit and no earlier flit waits. The crossing is counted at its longest, 3 clk_link cycles, so the response latency is 1 plus the smallest whole number of cycles not less than (T - E0 - 3,000 ps) / 678 ps. The limit is 8 cycles. The design gives 8 when the crossing takes nearly its longest and 7 otherwise, so the largest figure over many flits is 8.
 
