@@ -291,9 +291,11 @@ module sbs
   logic [BANKS-1:0][POINTER_BITS-1:0]              pointer_rdata;
   logic [BANKS-1:0][FLIT_BITS-1:0]                 flit_rdata;
   logic [VAULTS-1:0]                               nonempty;
+  logic [VAULTS-1:0]                               deep;
   logic [VAULTS-1:0][BANKS-1:0]                    head_bank;
   logic [VAULTS-1:0][INDEX_BITS-1:0]               head_index;
-  logic [VAULTS-1:0]                               picked;
+  logic [VAULTS-1:0]                               dequeued;
+  logic [BANKS-1:0]                                read_cancel;
 
   // dequeue lanes and staging
   logic [DEQUEUE_LANES-1:0]                        lane_valid;
@@ -668,6 +670,7 @@ module sbs
       .write_data    (bank_write_data[b]),
       .read_valid    (read_valid[b]),
       .read_index    (read_index[b]),
+      .read_cancel   (read_cancel[b]),
       .pointer_rdata (pointer_rdata[b]),
       .flit_rdata    (flit_rdata[b]),
       .parity_error  (pointer_parity_error[b]),
@@ -688,9 +691,10 @@ module sbs
     .write_vault     (write_vault),
     .write_next_index(write_next_index),
     .tail_index      (tail_index),
-    .picked          (picked),
+    .dequeued        (dequeued),
     .pointer_rdata   (pointer_rdata),
     .nonempty        (nonempty),
+    .deep            (deep),
     .head_bank       (head_bank),
     .head_index      (head_index)
   );
@@ -700,12 +704,14 @@ module sbs
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .nonempty       (nonempty),
+    .deep           (deep),
     .head_bank      (head_bank),
     .head_index     (head_index),
     .write_bank_mask(write_bank_mask),
-    .picked         (picked),
+    .dequeued       (dequeued),
     .read_valid     (read_valid),
     .read_index     (read_index),
+    .read_cancel    (read_cancel),
     .pointer_rdata  (pointer_rdata),
     .flit_rdata     (flit_rdata),
     .credit_return  (credit_return),

@@ -16,6 +16,7 @@ module sbs_bank
   // dequeue read, cycle 3
   input  logic                                read_valid,
   input  logic [INDEX_BITS-1:0]               read_index,
+  input  logic                                read_cancel,
   output logic [POINTER_BITS-1:0]             pointer_rdata,
   output logic [FLIT_BITS-1:0]                flit_rdata,
   output logic                                parity_error,
@@ -136,7 +137,7 @@ module sbs_bank
     if (!rst_n) begin
       parity_error <= 1'b0;
     end else begin
-      parity_error <= pointer_read & (^pointer_rdata[POINTER_USED-1:0]);
+      parity_error <= pointer_read & ~read_cancel & (^pointer_rdata[POINTER_USED-1:0]);
     end
   end
 
@@ -169,7 +170,7 @@ module sbs_bank
   // bitmap update: the slot read in cycle 4 comes free
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      freed[i] = flit_ce & ~flit_we & (flit_addr == INDEX_BITS'(i));
+      freed[i] = flit_ce & ~flit_we & ~read_cancel & (flit_addr == INDEX_BITS'(i));
     end
     for (int g = 0; g < GROUPS; g++) begin
       taken[g*GROUP +: GROUP] = {GROUP{group_first[g] & (|empty_entry)}} & slot_first[g];

@@ -7,16 +7,18 @@ module sbs_dequeue_scheduler
 
   // queue state, cycle 3
   input  logic [VAULTS-1:0]                            nonempty,
+  input  logic [VAULTS-1:0]                            deep,
   input  logic [VAULTS-1:0][BANKS-1:0]                 head_bank,
   input  logic [VAULTS-1:0][INDEX_BITS-1:0]            head_index,
   input  logic [BANKS-1:0]                             write_bank_mask,
-  output logic [VAULTS-1:0]                            picked,
+  output logic [VAULTS-1:0]                            dequeued,
 
   // pointer SRAM reads, cycle 3
   output logic [BANKS-1:0]                             read_valid,
   output logic [BANKS-1:0][INDEX_BITS-1:0]             read_index,
 
   // bank data, cycles 4 and 5
+  output logic [BANKS-1:0]                             read_cancel,
   input  logic [BANKS-1:0][POINTER_BITS-1:0]           pointer_rdata,
   input  logic [BANKS-1:0][FLIT_BITS-1:0]              flit_rdata,
 
@@ -29,7 +31,7 @@ module sbs_dequeue_scheduler
   output logic [DEQUEUE_LANES-1:0]                     lane_last
 );
 
-  localparam int CREDIT_BITS = $clog2(STAGING_ENTRIES + 1);
+  localparam int CREDIT_BITS = $clog2(STAGING_ENTRIES + 2);
   localparam int RANK_BITS = $clog2(BANKS);
   localparam int HALF = BANKS / 2;
   localparam int LAST_BIT = SLOT_BITS;
@@ -42,6 +44,16 @@ module sbs_dequeue_scheduler
       below = below | (below << shift);
     end
     return value & ~(below << 1);
+  endfunction
+
+  // every bit at or above the lowest set bit
+  function automatic logic [VAULTS-1:0] at_or_above(input logic [VAULTS-1:0] value);
+    logic [VAULTS-1:0] result;
+    result = value;
+    for (int shift = 1; shift < VAULTS; shift = shift * 2) begin
+      result = result | (result << shift);
+    end
+    return result;
   endfunction
 
   // four or more of eight, as two thermometers of four
@@ -64,8 +76,20 @@ module sbs_dequeue_scheduler
 
   logic [VAULTS-1:0][CREDIT_BITS-1:0]           credits;
   logic [VAULTS-1:0][CREDIT_BITS-1:0]           credits_next;
+  logic [VAULTS-1:0]                            picked;
   logic [VAULTS-1:0]                            credit_ok;
+  logic [VAULTS-1:0]                            pick_ok;
+  logic [VAULTS-1:0]                            no_credit;
+  logic [VAULTS-1:0]                            cancel;
+  logic [BANKS-1:0]                             read_cancel_next;
+  logic [3:0][VAULTS-1:0]                       dequeue_history;
   logic [VAULTS-1:0]                            vault_first;
+  logic [VAULTS-1:0]                            vault_first_next;
+  logic [BANKS-1:0][VAULTS-1:0]                 bank_first;
+  logic [BANKS-1:0][VAULTS-1:0]                 bank_first_next;
+  logic [BANKS-1:0][VAULTS-1:0]                 urgent;
+  logic [BANKS-1:0][VAULTS-1:0]                 urgent_above;
+  logic [BANKS-1:0][VAULTS-1:0]                 urgent_any;
   logic [BANK_BITS-1:0]                         bank_pointer;
   logic [BANK_BITS-1:0]                         bank_pointer_next;
   logic [BANKS-1:0][BANKS-1:0]                  bank_ahead;
@@ -95,12 +119,14 @@ module sbs_dequeue_scheduler
   logic [DEQUEUE_LANES-1:0]                     meta_last;
 
   logic [DEQUEUE_LANES-1:0][FLIT_BITS-1:0]      dequeue_data_next;
+  logic [BANKS-1:0]                             meta_cancel;
   logic [DEQUEUE_LANES-1:0]                     dequeue_valid;
+  logic [DEQUEUE_LANES-1:0]                     dequeue_valid_next;
 
   // eligible vaults
   always_comb begin
     for (int v = 0; v < VAULTS; v++) begin
-      eligible[v] = nonempty[v] & ~picked[v] & credit_ok[v];
+      eligible[v] = nonempty[v] & ~picked[v] & pick_ok[v];
     end
   end
 
@@ -110,7 +136,7 @@ module sbs_dequeue_scheduler
       for (int v = 0; v < VAULTS; v++) begin
         request[b][v] = eligible[v] & head_bank[v][b];
       end
-      grant_rotated[b] = lowest_set({request[b], request[b] & vault_first});
+      grant_rotated[b] = lowest_set({request[b], request[b] & bank_first[b]});
       grant[b] = grant_rotated[b][2*VAULTS-1:VAULTS] | grant_rotated[b][VAULTS-1:0];
       available[b] = (|request[b]) & ~write_bank_mask[b];
     end
@@ -147,18 +173,51 @@ module sbs_dequeue_scheduler
   end
 
   assign bank_pointer_next = bank_pointer + 1'b1;
+  assign vault_first_next = vault_first[VAULTS-1] ? '1 : vault_first << 1;
 
-  // Staging credits. The return is registered in the staging slot, so a credit stays reserved until the
-  // cycle after its flit enters the port register.
+  // Deep queues go first in their head's bank. The priority is set a cycle ahead from registered state, so
+  // a head that has just moved leaves a stale priority in its old bank for one cycle, which costs only order.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int v = 0; v < VAULTS; v++) begin
+        urgent[b][v] = deep[v] & head_bank[v][b];
+      end
+      urgent_above[b] = at_or_above(urgent[b] & vault_first_next);
+      urgent_any[b] = at_or_above(urgent[b]);
+      if (urgent_above[b][VAULTS-1]) begin
+        bank_first_next[b] = urgent_above[b];
+      end else if (urgent_any[b][VAULTS-1]) begin
+        bank_first_next[b] = urgent_any[b];
+      end else begin
+        bank_first_next[b] = vault_first_next;
+      end
+    end
+  end
+
+  // Staging credits cover the queue and the port register. A credit comes back the cycle after the vault
+  // takes its flit, because the return is registered in the staging slot.
+  // A vault without a credit may still be picked when its oldest flit is due to leave the port, which keeps
+  // the two-cycle cadence of data flits with two staging entries. Such a pick is cancelled in cycle 4,
+  // before the head, the count or the free slots change, if the credit did not come back in the pick cycle.
+  assign no_credit = ~credit_ok & ~credit_return;
+  assign dequeued = picked & ~cancel;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_cancel_next[b] = selected[b] & ((grant[b] & no_credit) != '0);
+    end
+  end
+
   always_comb begin
     for (int v = 0; v < VAULTS; v++) begin
-      credits_next[v] = credits[v] - CREDIT_BITS'(picked[v]) + CREDIT_BITS'(credit_return[v]);
+      credits_next[v] = credits[v] - CREDIT_BITS'(dequeued[v]) + CREDIT_BITS'(credit_return[v]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vault_first <= '1;
+      bank_first <= '1;
       bank_pointer <= '0;
       for (int b = 0; b < BANKS; b++) begin
         for (int other = 0; other < BANKS; other++) begin
@@ -167,10 +226,15 @@ module sbs_dequeue_scheduler
       end
       picked <= '0;
       pick_valid <= '0;
-      credits <= {VAULTS{CREDIT_BITS'(STAGING_ENTRIES)}};
+      credits <= {VAULTS{CREDIT_BITS'(STAGING_ENTRIES + 1)}};
       credit_ok <= '1;
+      pick_ok <= '1;
+      cancel <= '0;
+      read_cancel <= '0;
+      dequeue_history <= '0;
     end else begin
-      vault_first <= vault_first[VAULTS-1] ? '1 : vault_first << 1;
+      vault_first <= vault_first_next;
+      bank_first <= bank_first_next;
       bank_pointer <= bank_pointer_next;
       for (int b = 0; b < BANKS; b++) begin
         for (int other = 0; other < BANKS; other++) begin
@@ -180,8 +244,12 @@ module sbs_dequeue_scheduler
       picked <= picked_next;
       pick_valid <= selected;
       credits <= credits_next;
+      cancel <= no_credit;
+      read_cancel <= read_cancel_next;
+      dequeue_history <= {dequeue_history[2:0], dequeued};
       for (int v = 0; v < VAULTS; v++) begin
         credit_ok[v] <= credits_next[v] != '0;
+        pick_ok[v] <= credits_next[v] != '0 || dequeue_history[3][v];
       end
     end
   end
@@ -218,9 +286,11 @@ module sbs_dequeue_scheduler
     if (!rst_n) begin
       meta_valid <= '0;
       meta_bank <= '0;
+      meta_cancel <= '0;
     end else begin
       meta_valid <= meta_valid_next;
       meta_bank <= pick_lane;
+      meta_cancel <= read_cancel;
     end
   end
 
@@ -230,9 +300,10 @@ module sbs_dequeue_scheduler
     meta_last <= meta_last_next;
   end
 
-  // cycle 5: flit data into the dequeue lanes
+  // cycle 5: flit data into the dequeue lanes, less the cancelled picks
   always_comb begin
     for (int lane = 0; lane < DEQUEUE_LANES; lane++) begin
+      dequeue_valid_next[lane] = meta_valid[lane] & ~|(meta_bank[lane] & meta_cancel);
       dequeue_data_next[lane] = '0;
       for (int b = 0; b < BANKS; b++) begin
         dequeue_data_next[lane] = dequeue_data_next[lane] | ({FLIT_BITS{meta_bank[lane][b]}} & flit_rdata[b]);
@@ -245,7 +316,7 @@ module sbs_dequeue_scheduler
       dequeue_valid <= '0;
       lane_valid <= '0;
     end else begin
-      dequeue_valid <= meta_valid;
+      dequeue_valid <= dequeue_valid_next;
       lane_valid <= dequeue_valid;
     end
   end

@@ -59,4 +59,7 @@ package sbs_pkg;
   // request path
   parameter int DEQUEUE_LANES = 4;
 
+  // a vault queue this long goes first in its head's bank
+  parameter int DEEP_FLITS = 8;
+
 endpackage

@@ -17,9 +17,10 @@ module sbs_queue_manager
   output logic [VAULTS-1:0][INDEX_BITS-1:0]       tail_index,
 
   // dequeue, cycle 4
-  input  logic [VAULTS-1:0]                       picked,
+  input  logic [VAULTS-1:0]                       dequeued,
   input  logic [BANKS-1:0][POINTER_BITS-1:0]      pointer_rdata,
   output logic [VAULTS-1:0]                       nonempty,
+  output logic [VAULTS-1:0]                       deep,
   output logic [VAULTS-1:0][BANKS-1:0]            head_bank,
   output logic [VAULTS-1:0][INDEX_BITS-1:0]       head_index
 );
@@ -64,9 +65,9 @@ module sbs_queue_manager
       for (int b = 0; b < BANKS; b++) begin
         next_slot[v] = next_slot[v] | ({SLOT_BITS{head_bank[v][b]}} & pointer_rdata[b][SLOT_BITS-1:0]);
       end
-      head_index_next[v] = picked[v] ? next_slot[v][INDEX_BITS-1:0] : head_index[v];
+      head_index_next[v] = dequeued[v] ? next_slot[v][INDEX_BITS-1:0] : head_index[v];
       for (int b = 0; b < BANKS; b++) begin
-        head_bank_next[v][b] = picked[v] ? (next_slot[v][SLOT_BITS-1:INDEX_BITS] == BANK_BITS'(b)) : head_bank[v][b];
+        head_bank_next[v][b] = dequeued[v] ? (next_slot[v][SLOT_BITS-1:INDEX_BITS] == BANK_BITS'(b)) : head_bank[v][b];
       end
     end
   end
@@ -74,7 +75,7 @@ module sbs_queue_manager
   // counts
   always_comb begin
     for (int v = 0; v < VAULTS; v++) begin
-      count_next[v] = count[v] + COUNT_BITS'(written[v]) - COUNT_BITS'(picked[v]);
+      count_next[v] = count[v] + COUNT_BITS'(written[v]) - COUNT_BITS'(dequeued[v]);
     end
   end
 
@@ -88,6 +89,7 @@ module sbs_queue_manager
       end
       count <= '0;
       nonempty <= '0;
+      deep <= '0;
     end else begin
       tail_bank <= tail_bank_next;
       stored_tail_index <= tail_index;
@@ -96,6 +98,7 @@ module sbs_queue_manager
       count <= count_next;
       for (int v = 0; v < VAULTS; v++) begin
         nonempty[v] <= count_next[v] != '0;
+        deep[v] <= count[v] >= COUNT_BITS'(DEEP_FLITS);
       end
     end
   end

@@ -89,7 +89,7 @@ module sbs_staging
       if (load) begin
         req_valid <= ~empty | arrive;
       end
-      credit_return <= move;
+      credit_return <= req_valid & req_ready;
     end
   end
 
