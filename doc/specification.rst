@@ -49,6 +49,7 @@ Cycle   Work                                                                    
 2       pointer SRAM write at the tail slot; queue count and tail update                        centre
 3       flit SRAM write at the same slot; dequeue pick; pointer SRAM read address               banks, centre
 4       pointer SRAM data; 8-way bank mux; head register; flit SRAM read address; slot freed    centre
+        (or the pick cancelled)
 5       flit SRAM data; 8-way bank mux; dequeue lane register                                   centre, east side
 6       wire stage east                                                                         east
 7       staging queue, bypassed when empty                                                      east
@@ -75,7 +76,9 @@ Next-tail rule. The next tail of a vault is never in the bank that the vault wri
 
 Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when no allowed bank has a free slot ready.
 
-Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list, only into staging with a free entry, and never a vault picked in the previous cycle. The rotation of priority among the vaults moves each cycle. A staging entry is reserved at the pick and returned when its flit leaves the staging queue for the port register.
+Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list and a staging credit, and never a vault picked in the previous cycle. Each bank arbitrates among the vaults whose head it holds. Its priority starts at the first deep vault (a list of DEEP_FLITS = 8 flits or more, registered one cycle behind the count), in rotation order, and otherwise follows a rotation that moves each cycle. Deep lists are served first because a request at the back of a deep list otherwise holds its link's reorder head and stops the link's responses (see Run records, workload). The priority masks are registered, so the pick path gains no gate.
+
+Staging credits. A vault has STAGING_ENTRIES + 1 credits, one per staging entry and one for the port register. A credit is taken at the pick and returned in the cycle after the vault takes the flit. A vault without a credit may still be picked when it dequeued six cycles earlier, because its oldest flit is then due to leave the port. If the credit has not come back by the pick cycle, the pick is cancelled in cycle 4: head, count, credits and the slot stay as they were and the lane is dropped in cycle 5. This keeps the two-cycle data-flit cadence with two staging entries.
 
 Data-flit cadence. The pointer chase (head register, pick, pointer SRAM address; pointer SRAM data, bank mux, head register) takes two cycles, so a vault dequeues at most every second cycle. Without contention the data flits of a packet reach the vault port at cycles 10, 12 and 14 (design review R1). One tail slot per queue is a requirement, so the chase is not widened.
 
@@ -118,7 +121,7 @@ Credit loop, egress. From the reorder pick to the returned free entry: pick and 
 
 Tag loop. A link needs about 0.27 requests per clk_core cycle at full rate with packets of 2.5 flits on average. 32 tags cover a round trip of 32 / 0.27 = 118 cycles, of which the block uses about 9 + 3 + 8 + 6 = 26 (request pipeline, ingress crossing, response pipeline, read-out of a 4-flit response), leaving about 90 cycles for the vault controller.
 
-Staging size. A staging entry is held from the pick (cycle 3) until its flit moves to the port register (cycle 8), at least 5 cycles. With STAGING_ENTRIES = S a vault can take at most S / 5 flits per cycle. The uniform demand is 2.712 / 16 = 0.17 flits per cycle per vault, so S = 1 (0.2) leaves no room for bursts or for the chase spacing, and the requirements state that throughput then falls below link rate (design review R4). S is set within 2 to 5 after the first synthesis (see Sizing).
+Staging size. A credit is held from the pick (cycle 3) until the cycle after the vault takes the flit from the port register (cycle 9 with a ready vault), 6 cycles. With STAGING_ENTRIES = S a vault can take at most (S + 1) / 6 flits per cycle. The uniform demand is 2.712 / 16 = 0.17 flits per cycle per vault, but a vault that catches up on a deep list needs its full rate of 0.5 (one flit every second cycle). S = 2 gives 0.5, the most that the pointer chase allows. S = 1 gives 0.33, and the workload then falls to 2.699 with a late data flit in the cadence check (design review R4).
 
 Bank load. At full rate 2.712 writes and 2.712 reads per cycle fall on 8 banks, which keeps each bank 68% busy. Bank conflicts therefore set the pace, and the next-tail allocator spreads tails so that the scheduler has choices.
 
@@ -153,7 +156,7 @@ Four cases found after the first review changed the plan. They are part of this 
 Sizing
 ------
 
-The size moves with STAGING_ENTRIES, the depth of the 16 staging queues (each entry 136 bits). It is set within 2 to 5 to come nearest to 86,000 placed cells, once the workload run confirms throughput at that value. The count at the first synthesis and the chosen value are recorded in the run records.
+The size moves with STAGING_ENTRIES, the depth of the 16 staging queues (each entry 136 bits, about 2,300 cells per step of S). It is set within 2 to 5 to come nearest to 86,000 placed cells, once the workload run confirms throughput at that value. The first synthesis gave 118,605 cells at S = 4 and between 106,036 (S = 1) and 121,261 (S = 5), all above the plan's estimate, so S = 2 is the nearest value in the range, and the workload run gives 2.710 flits per cycle at S = 2. The counts are recorded in the run records. The plan's estimate of 86,000 cells assumed about 32,000 flops; the RTL has about 38,700 at S = 2, mainly in the link FIFOs (13,000), the crossbar's port registers (7,900) and the staging queues.
 
 Floorplan
 ---------

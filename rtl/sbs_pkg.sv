@@ -1,7 +1,7 @@
 package sbs_pkg;
 
   // sizing
-  parameter int STAGING_ENTRIES = 4;
+  parameter int STAGING_ENTRIES = 2;
   parameter int SCAN_CHAINS = 40;
 
   // topology
