@@ -5,7 +5,7 @@ Runs
 Run                Stage reached                  Commit      WNS (ps)     TNS (ps)   Hold (ps) Overflow   DRC    Area (um2)
 ================== ============================== =========== ============ ========== ========= ========== ====== ============
 sizing             synthesis, S = 1 to 5          a2da6d4     see record   n/a        n/a       n/a        n/a    33,842-37,227
-workload           bench, workload run            a2da6d4     n/a          n/a        n/a       n/a        n/a    n/a
+workload           bench, workload run            d24a1e9     n/a          n/a        n/a       n/a        n/a    n/a
 ================== ============================== =========== ============ ========== ========= ========== ====== ============
 
 Records: Sizing (sizing.rst), Workload throughput (workload.rst).

@@ -1,7 +1,7 @@
 Workload throughput
 ===================
 
-Run: the bench's workload run (``test=workload``: four links at full rate, uniform vault addresses, packets of 1 to 4 flits, vaults always ready with a latency of 4 to 12 cycles, responses as long as the requests), in the simulator, seeds 1 to 5, at commit a2da6d4 and after commit 3 of this record's change.
+Run: the bench's workload run (``test=workload``: four links at full rate, uniform vault addresses, packets of 1 to 4 flits, vaults always ready with a latency of 4 to 12 cycles, responses as long as the requests), in the simulator, seeds 1 to 5, at commit a2da6d4 (before) and d24a1e9 (after).
 
 Before the change the run failed at 2.645 to 2.671 flits per core cycle with STAGING_ENTRIES 4, and 2.583 to 2.611 with 2, against the limit of 2.7 (the link rate is 2.712)::
 
