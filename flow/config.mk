@@ -1,0 +1,66 @@
+export DESIGN_NAME = sbs
+export PLATFORM = asap7
+ifndef SBS_HOME
+SBS_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+export SBS_HOME
+export FLOW_BUILD ?= $(SBS_HOME)/build/flow
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SDC_FILE = $(SBS_HOME)/constraints/sbs_func.sdc
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/sbs_synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# DFFHQx4 and the set/reset flops have no scan twin, and the flops and latches stay LVT. The platform sets
+# this list after the design does, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* \
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 2
+export CORE_MARGIN = 1.08
+# core_size.tcl turns the utilization into DIE_AREA and CORE_AREA, measured on the scan netlist
+export PRE_FLOORPLAN_TCL = $(SBS_HOME)/flow/core_size.tcl
+export FOOTPRINT_TCL = $(SBS_HOME)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(SBS_HOME)/flow/scan_swap.tcl
+export WEST_STRIP_WIDTH = 44
+export EAST_STRIP_MIN_WIDTH = 24
+export LINK_SLOTS = 4
+export VAULT_SLOTS = 16
+export PIN_LAYERS_VERTICAL_EDGE = M4 M6
+export PIN_LAYERS_HORIZONTAL_EDGE = M5 M7
+export PIN_PITCH_TRACKS = 2
+
+# macros
+export MACRO_PLACEMENT_TCL = $(SBS_HOME)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_CHANNEL_WIDTH = 10
+
+# power grid
+export PDN_TCL = $(SBS_HOME)/flow/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SBS_HOME)/flow/scan_stitch.tcl
+export SCAN_MAX_LENGTH = 1200
+export SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.toml
+export SCAN_CLOCK_PORTS = clk_core clk_link clk_reg
+export SCAN_ASYNC_PORTS = rst_core_n rst_link_n rst_reg_n
+export PLACE_DENSITY = 0.66
+# port buffers are LVT, so that they add nothing to the SLVT share
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+
+# parasitics
+export LAYER_PARASITICS_FILE = $(SBS_HOME)/flow/parasitics.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POWER_LAYERS = M8 M9

@@ -1,0 +1,45 @@
+FLOW_BUILD ?= build/flow
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+FLOW_SDC = constraints/sbs_func.sdc
+RTL_FILES ?= rtl/sbs_pkg.sv $(filter-out rtl/sbs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DIR = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/sbs_synth.v
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place placed-timing layout-picture check-floorplan check-floorplan-cases flow
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+place: $(ORFS_RESULTS)/3_place.odb
+
+placed-timing: $(FLOW_REPORTS)/placed_timing.txt
+
+layout-picture: $(FLOW_BUILD)/sbs_placed.png
+
+$(FLOW_BUILD)/sbs_placed.png: $(ORFS_RESULTS)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ORFS_RESULTS)/3_5_place_dp.def IMAGE_FILE=$(FLOW_BUILD)/sbs_placed_full.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	convert $(FLOW_BUILD)/sbs_placed_full.png -resize 400x -colors 48 PNG8:$@
+
+check-floorplan: $(ORFS_RESULTS)/3_place.odb
+	python3 flow/check_floorplan.py --settings flow/config.mk --floorplan $(ORFS_RESULTS)/2_4_floorplan_pdn.def \
+		--placed $(ORFS_RESULTS)/3_5_place_dp.def --chains $(FLOW_BUILD)/scan_chains.toml
+
+# the check must reject this floorplan on each target that it breaks
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+check-floorplan-cases:
+	mkdir -p $(FLOW_REPORTS)
+	python3 flow/check_floorplan.py --settings $(FLOORPLAN_BAD)/config.mk --floorplan $(FLOORPLAN_BAD)/floorplan.def \
+		--placed $(FLOORPLAN_BAD)/placed.def --chains $(FLOORPLAN_BAD)/scan_chains.toml \
+		> $(FLOW_REPORTS)/check_floorplan_bad.txt; test $$? -eq 1
+	for target in "utilization and outline" "macro keep-outs" "macro orientation" "pin sides per interface" \
+			"scan chains" "routing layers"; do \
+		grep -q "^FAIL $$target" $(FLOW_REPORTS)/check_floorplan_bad.txt || { echo "the check passed $$target"; exit 1; }; \
+	done
+	@echo "the floorplan check rejects $(FLOORPLAN_BAD) on every target"
+
+flow: synth floorplan place placed-timing layout-picture check-floorplan check-floorplan-cases
