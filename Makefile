@@ -18,4 +18,20 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_5_place_dp.def
 
 # the test command of the project
-ci: bench flow early
+ci: bench flow gate-placed gate-cases early
+
+# structural checks and slack of the placed layout, against the open items
+GATE_STAGE = 3_place
+$(FLOW_REPORTS)/placed_checks.txt: $(ORFS_RESULTS)/3_place.odb flow/stage_checks.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl CHECK_STAGE=$(GATE_STAGE) \
+		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=placed_checks \
+		> $(FLOW_REPORTS)/placed_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/placed_checks.log; exit 1; }
+
+.PHONY: gate-placed gate-cases
+gate-placed: $(FLOW_REPORTS)/placed_checks.txt
+	python3 flow/gate_flow.py $< --stage placed
+
+# the gate must reject a report with an unconstrained endpoint and an unlisted miss
+gate-cases:
+	! python3 flow/gate_flow.py tests/cases/gate_flow/placed_checks.txt --pending tests/cases/gate_flow/pending --stage placed
