@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/sbs.toml
 include flow/flow.mk
 include tools/sim.mk
 -include model/model.mk
+include tools/equivalence.mk
 
 .PHONY: bench early ci
 
@@ -18,7 +19,7 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_5_place_dp.def
 
 # the test command of the project
-ci: bench flow gate-placed gate-cases early
+ci: bench flow gate-placed gate-cases early eqcheck
 
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place
