@@ -288,6 +288,7 @@ module sbs
   logic [BANKS-1:0][FLIT_BITS-1:0]                 bank_write_data;
   logic [BANKS-1:0]                                read_valid;
   logic [BANKS-1:0][INDEX_BITS-1:0]                read_index;
+  logic [BANKS-1:0][INDEX_BITS-1:0]                flit_read_index;
   logic [BANKS-1:0][POINTER_BITS-1:0]              pointer_rdata;
   logic [BANKS-1:0][FLIT_BITS-1:0]                 flit_rdata;
   logic [VAULTS-1:0]                               nonempty;
@@ -298,11 +299,10 @@ module sbs
   logic [BANKS-1:0]                                read_cancel;
 
   // dequeue lanes and staging
-  logic [DEQUEUE_LANES-1:0]                        lane_valid;
-  logic [DEQUEUE_LANES-1:0][VAULT_BITS-1:0]        lane_vault;
-  logic [DEQUEUE_LANES-1:0][FLIT_BITS-1:0]         lane_data;
-  logic [DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]     lane_tag;
-  logic [DEQUEUE_LANES-1:0]                        lane_last;
+  logic [1:0][VAULTS/2-1:0][DEQUEUE_LANES-1:0]      lane_hit;
+  logic [1:0][DEQUEUE_LANES-1:0][FLIT_BITS-1:0]     lane_data;
+  logic [1:0][DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]  lane_tag;
+  logic [1:0][DEQUEUE_LANES-1:0]                    lane_last;
   logic [VAULTS-1:0]                               credit_return;
 
   // link ports as arrays
@@ -661,22 +661,23 @@ module sbs
     sbs_bank #(
       .BANK(b)
     ) u_bank (
-      .clk           (clk_core_root),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .write_valid   (write_bank_mask[b]),
-      .write_index   (bank_write_index[b]),
-      .write_word    (bank_write_word[b]),
-      .write_data    (bank_write_data[b]),
-      .read_valid    (read_valid[b]),
-      .read_index    (read_index[b]),
-      .read_cancel   (read_cancel[b]),
-      .pointer_rdata (pointer_rdata[b]),
-      .flit_rdata    (flit_rdata[b]),
-      .parity_error  (pointer_parity_error[b]),
-      .prefetch_valid(prefetch_valid[b]),
-      .prefetch_index(prefetch_index[b]),
-      .prefetch_pop  (prefetch_pop[b])
+      .clk            (clk_core_root),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .write_valid    (write_bank_mask[b]),
+      .write_index    (bank_write_index[b]),
+      .write_word     (bank_write_word[b]),
+      .write_data     (bank_write_data[b]),
+      .read_valid     (read_valid[b]),
+      .read_index     (read_index[b]),
+      .read_cancel    (read_cancel[b]),
+      .flit_read_index(flit_read_index[b]),
+      .pointer_rdata  (pointer_rdata[b]),
+      .flit_rdata     (flit_rdata[b]),
+      .parity_error   (pointer_parity_error[b]),
+      .prefetch_valid (prefetch_valid[b]),
+      .prefetch_index (prefetch_index[b]),
+      .prefetch_pop   (prefetch_pop[b])
     );
   end
 
@@ -712,28 +713,25 @@ module sbs
     .read_valid     (read_valid),
     .read_index     (read_index),
     .read_cancel    (read_cancel),
+    .flit_read_index(flit_read_index),
     .pointer_rdata  (pointer_rdata),
     .flit_rdata     (flit_rdata),
     .credit_return  (credit_return),
-    .lane_valid     (lane_valid),
-    .lane_vault     (lane_vault),
+    .lane_hit       (lane_hit),
     .lane_data      (lane_data),
     .lane_tag       (lane_tag),
     .lane_last      (lane_last)
   );
 
   for (genvar j = 0; j < VAULTS; j++) begin : g_vault
-    sbs_staging #(
-      .VAULT(j)
-    ) u_staging (
+    sbs_staging u_staging (
       .clk          (clk_core_root),
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
-      .lane_valid   (lane_valid),
-      .lane_vault   (lane_vault),
-      .lane_data    (lane_data),
-      .lane_tag     (lane_tag),
-      .lane_last    (lane_last),
+      .lane_hit     (lane_hit[j / (VAULTS / 2)][j % (VAULTS / 2)]),
+      .lane_data    (lane_data[j / (VAULTS / 2)]),
+      .lane_tag     (lane_tag[j / (VAULTS / 2)]),
+      .lane_last    (lane_last[j / (VAULTS / 2)]),
       .credit_return(credit_return[j]),
       .req_valid    (vault_req_valid[j]),
       .req_data     (vault_req_data[j]),

@@ -17,6 +17,7 @@ module sbs_bank
   input  logic                                read_valid,
   input  logic [INDEX_BITS-1:0]               read_index,
   input  logic                                read_cancel,
+  input  logic [INDEX_BITS-1:0]               flit_read_index,
   output logic [POINTER_BITS-1:0]             pointer_rdata,
   output logic [FLIT_BITS-1:0]                flit_rdata,
   output logic                                parity_error,
@@ -66,6 +67,7 @@ module sbs_bank
   logic                                flit_ce;
   logic                                flit_we;
   logic [INDEX_BITS-1:0]               flit_addr;
+  logic [INDEX_BITS-1:0]               flit_write_index;
   logic [FLIT_BITS-1:0]                flit_wdata;
   logic                                flit_data_clk;
   logic                                pointer_read;
@@ -74,10 +76,22 @@ module sbs_bank
   logic [SLOTS-1:0]                    freed;
   logic [SLOTS-1:0]                    taken;
   logic [GROUPS-1:0]                   group_free;
+  logic [GROUPS-1:0][GROUP_BITS-1:0]   group_index;
+  logic [GROUPS-1:0]                   group_taken;
+  logic [GROUPS-1:0]                   group_taken_before;
+  logic                                take_done;
+  logic [INDEX_BITS-1:0]               taken_index;
+  logic                                candidate_valid;
+  logic [INDEX_BITS-1:0]               candidate_index;
+  logic                                read_done;
+  logic [INDEX_BITS-1:0]               read_done_index;
+  logic                                freed_valid;
+  logic [INDEX_BITS-1:0]               freed_index;
+  logic [GROUPS-1:0]                   group_usable;
   logic [GROUPS-1:0]                   group_first;
-  logic [GROUPS-1:0][GROUP-1:0]        slot_first;
-  logic [GROUP-1:0]                    found_in_group;
+  logic [GROUP_BITS-1:0]               found_in_group;
   logic                                found;
+  logic                                take;
   logic [INDEX_BITS-1:0]               found_index;
   logic [LINKS-1:0]                    empty_entry;
   logic [LINKS-1:0]                    fill;
@@ -109,8 +123,10 @@ module sbs_bank
   end
 
   always_ff @(posedge clk) begin
-    flit_addr <= pointer_addr;
+    flit_write_index <= write_index;
   end
+
+  assign flit_addr = flit_we ? flit_write_index : flit_read_index;
 
   sbs_clock_gate u_flit_data_gate (
     .clk        (clk),
@@ -132,48 +148,114 @@ module sbs_bank
     .rdata(flit_rdata)
   );
 
-  // pointer parity
+  // pointer parity, checked a cycle after the read so that the check sits by the macro
+  logic word_odd;
+  logic word_checked;
+
+  always_ff @(posedge clk) begin
+    word_odd <= ^pointer_rdata[POINTER_USED-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_checked <= 1'b0;
       parity_error <= 1'b0;
     end else begin
-      parity_error <= pointer_read & ~read_cancel & (^pointer_rdata[POINTER_USED-1:0]);
+      word_checked <= pointer_read & ~read_cancel;
+      parity_error <= word_checked & word_odd;
     end
   end
 
-  // find-first free slot, in groups of 16
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_free[g] = |free_bitmap[g*GROUP +: GROUP];
-      slot_first[g] = lowest_set(free_bitmap[g*GROUP +: GROUP]);
+  // Find-first free slot, in groups of 16, over two cycles. Each group's first free slot is registered,
+  // and the slot taken is cleared from the bitmap a cycle later, away from the prefetch entries. A group
+  // that gave a slot in either of the last two cycles sits out, because its registered entry is stale.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_free <= '0;
+      group_taken <= '0;
+      group_taken_before <= '0;
+      take_done <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_free[g] <= |free_bitmap[g*GROUP +: GROUP];
+      end
+      group_taken <= {GROUPS{take}} & group_first;
+      group_taken_before <= group_taken;
+      take_done <= take;
     end
-    group_first = lowest_set(group_free);
-    found = |group_free;
+  end
+
+  always_ff @(posedge clk) begin
+    taken_index <= found_index;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_index[g] <= encode(lowest_set(free_bitmap[g*GROUP +: GROUP]));
+    end
+  end
+
+  always_comb begin
+    group_usable = group_free & ~group_taken & ~group_taken_before;
+    group_first = lowest_set(group_usable);
+    found = |group_usable;
     found_in_group = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      found_in_group = found_in_group | ({GROUP{group_first[g]}} & slot_first[g]);
+      found_in_group = found_in_group | ({GROUP_BITS{group_first[g]}} & group_index[g]);
     end
-    found_index = {encode(group_first), encode(found_in_group)};
+    found_index = {encode(group_first), found_in_group};
   end
 
-  // prefetch entries fill lowest link first
+  // The search result waits in a candidate register, so the search does not run to the prefetch entries,
+  // which sit by the enqueue unit. Prefetch entries fill lowest link first.
   always_comb begin
     empty_entry = ~prefetch_valid;
+    take = found & (~candidate_valid | (|empty_entry));
     for (int l = 0; l < LINKS; l++) begin
-      fill[l] = found & empty_entry[l];
+      fill[l] = candidate_valid & empty_entry[l];
       for (int other = 0; other < l; other++) begin
         fill[l] = fill[l] & ~empty_entry[other];
       end
     end
   end
 
-  // bitmap update: the slot read in cycle 4 comes free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= found | (candidate_valid & ~(|empty_entry));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      candidate_index <= found_index;
+    end
+  end
+
+  // Bitmap update: the slot read in cycle 4 passes two registers and comes free two cycles later, because
+  // the read address comes from the centre and the bitmap's decode is wide.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+      freed_valid <= 1'b0;
+    end else begin
+      read_done <= flit_ce & ~flit_we & ~read_cancel;
+      freed_valid <= read_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_done_index <= flit_addr;
+    freed_index <= read_done_index;
+  end
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      freed[i] = flit_ce & ~flit_we & ~read_cancel & (flit_addr == INDEX_BITS'(i));
+      freed[i] = freed_valid & (freed_index == INDEX_BITS'(i));
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      taken[g*GROUP +: GROUP] = {GROUP{group_first[g] & (|empty_entry)}} & slot_first[g];
+    for (int i = 0; i < SLOTS; i++) begin
+      taken[i] = take_done & (taken_index == INDEX_BITS'(i));
     end
   end
 
@@ -190,7 +272,7 @@ module sbs_bank
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
       if (fill[l]) begin
-        prefetch_index[l] <= found_index;
+        prefetch_index[l] <= candidate_index;
       end
     end
   end

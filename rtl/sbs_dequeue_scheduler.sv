@@ -19,16 +19,16 @@ module sbs_dequeue_scheduler
 
   // bank data, cycles 4 and 5
   output logic [BANKS-1:0]                             read_cancel,
+  output logic [BANKS-1:0][INDEX_BITS-1:0]             flit_read_index,
   input  logic [BANKS-1:0][POINTER_BITS-1:0]           pointer_rdata,
   input  logic [BANKS-1:0][FLIT_BITS-1:0]              flit_rdata,
 
-  // staging, cycle 7
-  input  logic [VAULTS-1:0]                            credit_return,
-  output logic [DEQUEUE_LANES-1:0]                     lane_valid,
-  output logic [DEQUEUE_LANES-1:0][VAULT_BITS-1:0]     lane_vault,
-  output logic [DEQUEUE_LANES-1:0][FLIT_BITS-1:0]      lane_data,
-  output logic [DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]  lane_tag,
-  output logic [DEQUEUE_LANES-1:0]                     lane_last
+  // staging, cycle 7, a copy of the lanes for each half of the east strip
+  input  logic [VAULTS-1:0]                                  credit_return,
+  output logic [1:0][VAULTS/2-1:0][DEQUEUE_LANES-1:0]        lane_hit,
+  output logic [1:0][DEQUEUE_LANES-1:0][FLIT_BITS-1:0]       lane_data,
+  output logic [1:0][DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]   lane_tag,
+  output logic [1:0][DEQUEUE_LANES-1:0]                      lane_last
 );
 
   localparam int CREDIT_BITS = $clog2(STAGING_ENTRIES + 2);
@@ -81,7 +81,6 @@ module sbs_dequeue_scheduler
   logic [VAULTS-1:0]                            pick_ok;
   logic [VAULTS-1:0]                            no_credit;
   logic [VAULTS-1:0]                            cancel;
-  logic [BANKS-1:0]                             read_cancel_next;
   logic [3:0][VAULTS-1:0]                       dequeue_history;
   logic [VAULTS-1:0]                            vault_first;
   logic [VAULTS-1:0]                            vault_first_next;
@@ -105,6 +104,7 @@ module sbs_dequeue_scheduler
 
   logic [BANKS-1:0]                             pick_valid;
   logic [BANKS-1:0][VAULT_BITS-1:0]             pick_vault;
+  logic [BANKS-1:0][VAULTS-1:0]                 pick_grant;
   logic [BANKS-1:0][RANK_BITS:0]                pick_rank;
   logic [DEQUEUE_LANES-1:0][BANKS-1:0]          pick_lane;
 
@@ -182,14 +182,14 @@ module sbs_dequeue_scheduler
       for (int v = 0; v < VAULTS; v++) begin
         urgent[b][v] = deep[v] & head_bank[v][b];
       end
-      urgent_above[b] = at_or_above(urgent[b] & vault_first_next);
+      urgent_above[b] = at_or_above(urgent[b] & vault_first);
       urgent_any[b] = at_or_above(urgent[b]);
       if (urgent_above[b][VAULTS-1]) begin
         bank_first_next[b] = urgent_above[b];
       end else if (urgent_any[b][VAULTS-1]) begin
         bank_first_next[b] = urgent_any[b];
       end else begin
-        bank_first_next[b] = vault_first_next;
+        bank_first_next[b] = vault_first;
       end
     end
   end
@@ -202,9 +202,10 @@ module sbs_dequeue_scheduler
   assign no_credit = ~credit_ok & ~credit_return;
   assign dequeued = picked & ~cancel;
 
+  // the bank's cancel is made in cycle 4 from the registered pick, off the pick path
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      read_cancel_next[b] = selected[b] & ((grant[b] & no_credit) != '0);
+      read_cancel[b] = pick_valid[b] & ((pick_grant[b] & cancel) != '0);
     end
   end
 
@@ -230,7 +231,6 @@ module sbs_dequeue_scheduler
       credit_ok <= '1;
       pick_ok <= '1;
       cancel <= '0;
-      read_cancel <= '0;
       dequeue_history <= '0;
     end else begin
       vault_first <= vault_first_next;
@@ -245,7 +245,6 @@ module sbs_dequeue_scheduler
       pick_valid <= selected;
       credits <= credits_next;
       cancel <= no_credit;
-      read_cancel <= read_cancel_next;
       dequeue_history <= {dequeue_history[2:0], dequeued};
       for (int v = 0; v < VAULTS; v++) begin
         credit_ok[v] <= credits_next[v] != '0;
@@ -256,6 +255,18 @@ module sbs_dequeue_scheduler
 
   always_ff @(posedge clk) begin
     pick_vault <= pick_vault_next;
+    pick_grant <= grant;
+  end
+
+  // The flit SRAM address is made again in cycle 4 from the registered pick, because the pick ends too
+  // late to reach the bank rows in cycle 3. The head indexes move only at the end of cycle 4.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      flit_read_index[b] = '0;
+      for (int v = 0; v < VAULTS; v++) begin
+        flit_read_index[b] = flit_read_index[b] | ({INDEX_BITS{pick_grant[b][v]}} & head_index[v]);
+      end
+    end
   end
 
   // cycle 4: lanes in bank order, then tag and last from the pointer word
@@ -314,25 +325,18 @@ module sbs_dequeue_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dequeue_valid <= '0;
-      lane_valid <= '0;
     end else begin
       dequeue_valid <= dequeue_valid_next;
-      lane_valid <= dequeue_valid;
     end
   end
 
-  // cycles 5 and 6: lane registers, gated per lane
+  // cycles 5 and 6: lane registers, gated per lane and half
   for (genvar lane = 0; lane < DEQUEUE_LANES; lane++) begin : g_lane
     logic                     dequeue_clk;
-    logic                     east_clk;
     logic [VAULT_BITS-1:0]    dequeue_vault;
     logic [FLIT_BITS-1:0]     dequeue_data;
     logic [PORT_TAG_BITS-1:0] dequeue_tag;
     logic                     dequeue_last;
-    logic [VAULT_BITS-1:0]    east_vault;
-    logic [FLIT_BITS-1:0]     east_data;
-    logic [PORT_TAG_BITS-1:0] east_tag;
-    logic                     east_last;
 
     sbs_clock_gate u_dequeue_gate (
       .clk        (clk),
@@ -348,24 +352,46 @@ module sbs_dequeue_scheduler
       dequeue_last <= meta_last[lane];
     end
 
-    sbs_clock_gate u_east_gate (
-      .clk        (clk),
-      .enable     (dequeue_valid[lane]),
-      .test_enable(scan_en),
-      .clk_gated  (east_clk)
-    );
+    // the north copy serves vaults 0 to 7, the south copy vaults 8 to 15
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic                     east_enable;
+      logic                     east_clk;
+      logic [FLIT_BITS-1:0]     east_data;
+      logic [PORT_TAG_BITS-1:0] east_tag;
+      logic                     east_last;
 
-    always_ff @(posedge east_clk) begin
-      east_vault <= dequeue_vault;
-      east_data <= dequeue_data;
-      east_tag <= dequeue_tag;
-      east_last <= dequeue_last;
+      assign east_enable = dequeue_valid[lane] & (dequeue_vault[VAULT_BITS-1] == 1'(half));
+
+      sbs_clock_gate u_east_gate (
+        .clk        (clk),
+        .enable     (east_enable),
+        .test_enable(scan_en),
+        .clk_gated  (east_clk)
+      );
+
+      always_ff @(posedge east_clk) begin
+        east_data <= dequeue_data;
+        east_tag <= dequeue_tag;
+        east_last <= dequeue_last;
+      end
+
+      // the target vault goes east decoded, so each staging queue sees its own flag per lane
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          for (int v = 0; v < VAULTS / 2; v++) begin
+            lane_hit[half][v][lane] <= 1'b0;
+          end
+        end else begin
+          for (int v = 0; v < VAULTS / 2; v++) begin
+            lane_hit[half][v][lane] <= east_enable & (dequeue_vault[VAULT_BITS-2:0] == (VAULT_BITS - 1)'(v));
+          end
+        end
+      end
+
+      assign lane_data[half][lane] = east_data;
+      assign lane_tag[half][lane] = east_tag;
+      assign lane_last[half][lane] = east_last;
     end
-
-    assign lane_vault[lane] = east_vault;
-    assign lane_data[lane] = east_data;
-    assign lane_tag[lane] = east_tag;
-    assign lane_last[lane] = east_last;
   end
 
 endmodule

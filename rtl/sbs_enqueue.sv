@@ -81,6 +81,13 @@ module sbs_enqueue
   logic [LINKS-1:0]                              head_valid;
   logic [LINKS-1:0][FLIT_BITS-1:0]               head_data;
   logic [LINKS-1:0][VAULTS-1:0]                  head_vault;
+  logic [LINKS-1:0][VAULTS-1:0]                  head_lock_set;
+  logic [LINKS-1:0][VAULTS-1:0]                  head_lock_clear;
+  logic [LINKS-1:0][VAULTS-1:0]                  lock_set_next;
+  logic [LINKS-1:0][VAULTS-1:0]                  lock_clear_next;
+  logic [VAULTS-1:0]                             next_vault;
+  logic                                          next_last;
+  logic                                          next_header;
   logic [LINKS-1:0][TAG_BITS-1:0]                head_tag;
   logic [LINKS-1:0]                              head_last;
   logic [LINKS-1:0]                              head_header;
@@ -132,7 +139,8 @@ module sbs_enqueue
     end
   end
 
-  // req_ready is a flop to keep the arbitration off the path back to the links
+  // req_ready is a flop to keep the arbitration off the path back to the links, and a grant always
+  // leaves room, so the grant enters it last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
@@ -144,7 +152,7 @@ module sbs_enqueue
       for (int l = 0; l < LINKS; l++) begin
         read_pointer[l] <= read_pointer[l] + POSITION_BITS'(grant[l]);
         write_pointer[l] <= write_pointer[l] + POSITION_BITS'(push[l]);
-        req_ready[l] <= count_next[l] != COUNT_BITS'(ENTRIES);
+        req_ready[l] <= grant[l] | (count[l] + COUNT_BITS'(push[l]) != COUNT_BITS'(ENTRIES));
       end
     end
   end
@@ -183,7 +191,8 @@ module sbs_enqueue
   end
 
   // The head's control fields have a register of their own, so the arbitration does not start behind
-  // the read pointer, which also selects the 128 data bits.
+  // the read pointer, which also selects the 128 data bits. The lock changes that a grant of the head
+  // makes are registered beside it, which spares head_vault that load.
   always_comb begin
     for (int l = 0; l < LINKS; l++) begin
       head_valid[l] = count[l] != '0;
@@ -195,6 +204,11 @@ module sbs_enqueue
       end else begin
         head_next[l] = {req_vault_onehot[l], req_tag[l], req_last[l], req_header[l]};
       end
+      next_vault = head_next[l][TAG_BITS+2 +: VAULTS];
+      next_last = head_next[l][1];
+      next_header = head_next[l][0];
+      lock_set_next[l] = next_vault & {VAULTS{next_header & ~next_last}};
+      lock_clear_next[l] = next_vault & {VAULTS{next_last}};
     end
   end
 
@@ -202,6 +216,8 @@ module sbs_enqueue
     for (int l = 0; l < LINKS; l++) begin
       if (head_load[l]) begin
         {head_vault[l], head_tag[l], head_last[l], head_header[l]} <= head_next[l];
+        head_lock_set[l] <= lock_set_next[l];
+        head_lock_clear[l] <= lock_clear_next[l];
       end
     end
   end
@@ -261,8 +277,8 @@ module sbs_enqueue
     vault_lock_clear = '0;
     write_bank_mask_next = '0;
     for (int l = 0; l < LINKS; l++) begin
-      vault_lock_set = vault_lock_set | ({VAULTS{grant[l] & head_header[l] & ~head_last[l]}} & head_vault[l]);
-      vault_lock_clear = vault_lock_clear | ({VAULTS{grant[l] & head_last[l]}} & head_vault[l]);
+      vault_lock_set = vault_lock_set | ({VAULTS{grant[l]}} & head_lock_set[l]);
+      vault_lock_clear = vault_lock_clear | ({VAULTS{grant[l]}} & head_lock_clear[l]);
       write_bank_mask_next = write_bank_mask_next | ({BANKS{grant[l]}} & slot_bank[l]);
     end
   end

@@ -238,14 +238,22 @@ module sbs_link_ingress
   assign core_running = read_ready && read_peer_ready && link_up;
   assign running = core_running;
 
-  // core side: output register
+  // core side: output register and skid register
   logic                 out_valid;
   logic                 out_header;
   logic                 out_last;
   logic [FLIT_BITS-1:0] out_data;
   logic                 out_clk;
+  logic                 out_free;
+  logic                 out_load;
+  logic                 skid_valid;
+  logic                 skid_header;
+  logic                 skid_last;
+  logic [FLIT_BITS-1:0] skid_data;
+  logic                 skid_clk;
+  logic                 skid_load;
+  logic                 skid_drop;
   logic                 in_packet;
-  logic                 space;
   logic                 packet_ready;
   logic                 load;
   logic                 abandon;
@@ -255,26 +263,45 @@ module sbs_link_ingress
 
   assign req_valid = out_valid && (!out_header || tag_available);
   assign move = req_valid && req_ready;
-  assign space = !out_valid || move;
-  assign load = space && (in_packet || (core_running && packet_ready));
 
-  // a header that the enqueue unit has not taken when the link reset is seen is dropped
+  // The FIFO is read while the skid register is empty, so req_ready from the enqueue unit reaches only the
+  // two registers and not the read pointers. A flit read while the output register stays full waits in the
+  // skid register. No read starts while a header may be dropped below.
+  assign load = !skid_valid && !(link_lost && out_valid && out_header) && (in_packet || (core_running && packet_ready));
+  assign out_free = !out_valid || move;
+  assign out_load = out_free && ((skid_valid && !skid_drop) || load);
+  assign skid_load = load && !out_free;
+
+  // A header that the enqueue unit has not taken when the link reset is seen is dropped, with the flit
+  // behind it. A header still in the skid register is dropped at once, as it would be in the FIFO.
   assign abandon = link_lost && out_valid && out_header && !move;
+  assign skid_drop = link_lost && skid_valid && skid_header;
 
   // a flit returns its credit when it leaves the output register, so a header waiting there for a tag
-  // holds its entry. the flush waits until the register is empty, so that no late release follows it.
+  // holds its entry. the flush waits until both registers are empty, so that no late release follows it.
   assign read_enable = load;
-  assign read_flush = drain && !in_packet && !out_valid;
+  assign read_flush = drain && !in_packet && !out_valid && !skid_valid;
 
   sbs_clock_gate u_out_clock_gate (
     .clk        (clk_core),
-    .enable     (load),
+    .enable     (out_load),
     .test_enable(scan_en),
     .clk_gated  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= head[FLIT_BITS-1:0];
+    out_data <= skid_valid ? skid_data : head[FLIT_BITS-1:0];
+  end
+
+  sbs_clock_gate u_skid_clock_gate (
+    .clk        (clk_core),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .clk_gated  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head[FLIT_BITS-1:0];
   end
 
   always_ff @(posedge clk_core) begin
@@ -282,22 +309,34 @@ module sbs_link_ingress
       out_valid <= 1'b0;
       out_header <= 1'b0;
       out_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_header <= 1'b0;
+      skid_last <= 1'b0;
       in_packet <= 1'b0;
       drain <= 1'b0;
       parity_error <= 1'b0;
       length_error <= 1'b0;
     end else begin
-      if (load) begin
+      if (out_load) begin
         out_valid <= 1'b1;
-        out_header <= !in_packet;
-        out_last <= head[ENTRY_LAST];
-        in_packet <= !head[ENTRY_LAST];
+        out_header <= skid_valid ? skid_header : !in_packet;
+        out_last <= skid_valid ? skid_last : head[ENTRY_LAST];
       end else if (move || abandon) begin
         out_valid <= 1'b0;
       end
 
-      if (abandon) begin
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+        skid_header <= !in_packet;
+        skid_last <= head[ENTRY_LAST];
+      end else if (out_free || abandon || skid_drop) begin
+        skid_valid <= 1'b0;
+      end
+
+      if (abandon || skid_drop) begin
         in_packet <= 1'b0;
+      end else if (load) begin
+        in_packet <= !head[ENTRY_LAST];
       end
 
       if (link_lost) begin
@@ -312,13 +351,34 @@ module sbs_link_ingress
   end
 
   // core side: vault decode and tag
+  localparam int SHIFTS = ADDRESS_BITS - VAULT_BITS + 1;
+
   logic [4:0]            shift;
+  logic [SHIFTS-1:0]     shift_select;
   logic [VAULT_BITS-1:0] decoded;
   logic [VAULT_BITS-1:0] held_vault;
   logic [TAG_BITS-1:0]   held_tag;
 
-  assign shift = vault_shift > 5'd28 ? 5'd28 : vault_shift;
-  assign decoded = VAULT_BITS'(out_data[ADDRESS_LSB +: ADDRESS_BITS] >> shift);
+  assign shift = vault_shift > 5'(SHIFTS - 1) ? 5'(SHIFTS - 1) : vault_shift;
+
+  // The map is static during traffic, so its shift is kept decoded a cycle behind the register, and the
+  // vault number is a one-hot select of address bits instead of a shifter.
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SHIFTS; s++) begin
+      if (!core_rst_n) begin
+        shift_select[s] <= VAULT_SHIFT_RESET == 5'(s);
+      end else begin
+        shift_select[s] <= shift == 5'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    decoded = '0;
+    for (int s = 0; s < SHIFTS; s++) begin
+      decoded = decoded | ({VAULT_BITS{shift_select[s]}} & out_data[ADDRESS_LSB + s +: VAULT_BITS]);
+    end
+  end
 
   assign tag_allocate = move && out_header;
 

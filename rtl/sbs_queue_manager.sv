@@ -35,6 +35,10 @@ module sbs_queue_manager
   logic [VAULTS-1:0][INDEX_BITS-1:0] written_index;
   logic [VAULTS-1:0][COUNT_BITS-1:0] count;
   logic [VAULTS-1:0][COUNT_BITS-1:0] count_next;
+  logic [VAULTS-1:0]                 single;
+  logic [VAULTS-1:0]                 enqueued;
+  logic [VAULTS-1:0][COUNT_BITS-1:0] count_up;
+  logic [VAULTS-1:0][COUNT_BITS-1:0] count_down;
   logic [VAULTS-1:0][SLOT_BITS-1:0]  next_slot;
   logic [VAULTS-1:0][BANKS-1:0]      head_bank_next;
   logic [VAULTS-1:0][INDEX_BITS-1:0] head_index_next;
@@ -72,10 +76,15 @@ module sbs_queue_manager
     end
   end
 
-  // counts
+  // counts, with the late write and dequeue only as selects
   always_comb begin
     for (int v = 0; v < VAULTS; v++) begin
-      count_next[v] = count[v] + COUNT_BITS'(written[v]) - COUNT_BITS'(dequeued[v]);
+      single[v] = count[v] == COUNT_BITS'(1);
+      count_up[v] = count[v] + 1'b1;
+      count_down[v] = count[v] - 1'b1;
+      count_next[v] = ({COUNT_BITS{enqueued[v] & ~dequeued[v]}} & count_up[v])
+                    | ({COUNT_BITS{dequeued[v] & ~enqueued[v]}} & count_down[v])
+                    | ({COUNT_BITS{enqueued[v] ~^ dequeued[v]}} & count[v]);
     end
   end
 
@@ -88,6 +97,7 @@ module sbs_queue_manager
         head_index[v] <= INDEX_BITS'(v / BANKS);
       end
       count <= '0;
+      enqueued <= '0;
       nonempty <= '0;
       deep <= '0;
     end else begin
@@ -96,8 +106,10 @@ module sbs_queue_manager
       head_bank <= head_bank_next;
       head_index <= head_index_next;
       count <= count_next;
+      // the grants of cycle 1 are the writes of cycle 2, and this copy keeps the lanes off the count
+      enqueued <= granted;
       for (int v = 0; v < VAULTS; v++) begin
-        nonempty[v] <= count_next[v] != '0;
+        nonempty[v] <= enqueued[v] | (nonempty[v] & ~(single[v] & dequeued[v]));
         deep[v] <= count[v] >= COUNT_BITS'(DEEP_FLITS);
       end
     end

@@ -206,20 +206,27 @@ module sbs_reorder
   logic [RING_BITS-1:0] discard_end;
   logic [RING_BITS-1:0] allocate_next;
   logic [1:0]           head_at_end;
-  logic [1:0]           head_at_allocate;
+  logic [1:0][1:0]      head_at_allocate;
 
+  // the allocation and the release are known late, so the four outcomes are compared ahead
   assign allocate_next = allocate_pointer + RING_BITS'(tag_allocate);
   assign head_at_end[0] = head_pointer == discard_end;
   assign head_at_end[1] = head_pointer + 1'b1 == discard_end;
-  assign head_at_allocate[0] = head_pointer == allocate_next;
-  assign head_at_allocate[1] = head_pointer + 1'b1 == allocate_next;
+
+  always_comb begin
+    for (int allocated = 0; allocated < 2; allocated++) begin
+      for (int released = 0; released < 2; released++) begin
+        head_at_allocate[allocated][released] = head_pointer + RING_BITS'(released) == allocate_pointer + RING_BITS'(allocated);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b0;
       discard_end <= '0;
     end else if (discard_start) begin
-      discard <= !head_at_allocate[release_tag];
+      discard <= !head_at_allocate[tag_allocate][release_tag];
       discard_end <= allocate_next;
     end else if (discard) begin
       discard <= !head_at_end[release_tag];

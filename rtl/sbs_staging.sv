@@ -1,15 +1,12 @@
 module sbs_staging
   import sbs_pkg::*;
-#(
-  parameter int VAULT = 0
-) (
+(
   input  logic                                         clk,
   input  logic                                         rst_n,
   input  logic                                         scan_en,
 
   // dequeue lanes, cycle 7
-  input  logic [DEQUEUE_LANES-1:0]                     lane_valid,
-  input  logic [DEQUEUE_LANES-1:0][VAULT_BITS-1:0]     lane_vault,
+  input  logic [DEQUEUE_LANES-1:0]                     lane_hit,
   input  logic [DEQUEUE_LANES-1:0][FLIT_BITS-1:0]      lane_data,
   input  logic [DEQUEUE_LANES-1:0][PORT_TAG_BITS-1:0]  lane_tag,
   input  logic [DEQUEUE_LANES-1:0]                     lane_last,
@@ -27,7 +24,6 @@ module sbs_staging
   localparam int ENTRY_BITS = FLIT_BITS + PORT_TAG_BITS + 1;
   localparam int POSITION_BITS = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
 
-  logic [DEQUEUE_LANES-1:0]                  lane_match;
   logic                                      arrive;
   logic [ENTRY_BITS-1:0]                     arriving;
   logic [ENTRIES-1:0][ENTRY_BITS-1:0]        entry;
@@ -51,15 +47,15 @@ module sbs_staging
   always_comb begin
     arriving = '0;
     for (int lane = 0; lane < DEQUEUE_LANES; lane++) begin
-      lane_match[lane] = lane_valid[lane] & (lane_vault[lane] == VAULT_BITS'(VAULT));
-      arriving = arriving | ({ENTRY_BITS{lane_match[lane]}} & {lane_data[lane], lane_tag[lane], lane_last[lane]});
+      arriving = arriving | ({ENTRY_BITS{lane_hit[lane]}} & {lane_data[lane], lane_tag[lane], lane_last[lane]});
     end
-    arrive = |lane_match;
+    arrive = |lane_hit;
   end
 
-  // queue bypassed when empty
+  // Queue bypassed when empty. The port register loads only while it is empty, so req_ready reaches no
+  // more than the valid flop, and a vault still takes one flit every second cycle, the rate of its list.
   assign empty = ~|occupied;
-  assign load = ~req_valid | req_ready;
+  assign load = ~req_valid;
   assign move = load & (~empty | arrive);
   assign pop = load & ~empty;
   assign push = arrive & ~(empty & load);
@@ -77,7 +73,6 @@ module sbs_staging
       read_position <= '0;
       write_position <= '0;
       req_valid <= 1'b0;
-      credit_return <= 1'b0;
     end else begin
       occupied <= occupied_next;
       if (pop) begin
@@ -88,9 +83,15 @@ module sbs_staging
       end
       if (load) begin
         req_valid <= ~empty | arrive;
+      end else if (req_ready) begin
+        req_valid <= 1'b0;
       end
-      credit_return <= req_valid & req_ready;
     end
+  end
+
+  // no reset, because req_valid is low from the first cycle of reset and keeps this low behind it
+  always_ff @(posedge clk) begin
+    credit_return <= req_valid & req_ready;
   end
 
   // queue entries, gated per entry
