@@ -48,7 +48,7 @@ Cycle   Work                                                                    
 1       enqueue input buffer; arbitration; vault lock; next-tail allocation; registered          centre, west side
 2       pointer SRAM write at the tail slot; queue count and tail update                        centre
 3       flit SRAM write at the same slot; dequeue pick; pointer SRAM read address               banks, centre
-4       pointer SRAM data; 8-way bank mux; head register; flit SRAM read address; slot freed    centre
+4       pointer SRAM data; 8-way bank mux; head register; flit SRAM read address             centre
         (or the pick cancelled)
 5       flit SRAM data; 8-way bank mux; dequeue lane register                                   centre, east side
 6       wire stage east                                                                         east
@@ -56,7 +56,7 @@ Cycle   Work                                                                    
 8       vault request port register                                                             east edge
 ======= ======================================================================================= ====================
 
-Every SRAM of a bank is accessed at most once per cycle. The flit SRAM is accessed exactly one cycle after the pointer SRAM, for writes and reads alike, so a schedule that is free of conflicts on the pointer SRAMs is free of them on the flit SRAMs, and the flit SRAMs can sit in the bank rows away from the queue manager. The writes of a cycle are decided and registered one cycle earlier, so the pick reads a registered write-bank mask and never waits on the enqueue grant of the same cycle. Writes have priority over reads.
+Every SRAM of a bank is accessed at most once per cycle. The flit SRAM is accessed exactly one cycle after the pointer SRAM, for writes and reads alike, so a schedule that is free of conflicts on the pointer SRAMs is free of them on the flit SRAMs, and the flit SRAMs can sit in the bank rows away from the queue manager. The writes of a cycle are decided and registered one cycle earlier, so the pick reads a registered write-bank mask and never waits on the enqueue grant of the same cycle. Writes have priority over reads. The staging port register loads only while it is empty, so that the vault's ready drives only the valid flop; a staging backlog therefore drains at one flit every second cycle, the rate of the pointer chase.
 
 Linked lists. Each vault list has a head slot, a tail slot and a count. The tail is always a free slot that is already allocated to the vault. An enqueue writes the flit at the tail, writes the pointer word {next tail, last, tag, parity} at the same index of the same bank, and moves the tail to the next tail. A dequeue reads the pointer word at the head and moves the head to its next slot. A list is empty when its count is 0, and its head then equals its tail. At reset vault v owns the tail slot at index v / 8 of bank v mod 8.
 
@@ -76,13 +76,13 @@ Next-tail rule. The next tail of a vault is never in the bank that the vault wri
 
 Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when no allowed bank has a free slot ready.
 
-Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list and a staging credit, and never a vault picked in the previous cycle. Each bank arbitrates among the vaults whose head it holds. Its priority starts at the first deep vault (a list of DEEP_FLITS = 8 flits or more, registered one cycle behind the count), in rotation order, and otherwise follows a rotation that moves each cycle. Deep lists are served first because a request at the back of a deep list otherwise holds its link's reorder head and stops the link's responses (see Run records, workload). The priority masks are registered, so the pick path gains no gate.
+Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list and a staging credit, and never a vault picked in the previous cycle. Each bank arbitrates among the vaults whose head it holds. Its priority starts at the first deep vault (a list of DEEP_FLITS = 8 flits or more, registered one cycle behind the count), in rotation order, and otherwise follows a rotation. Deep lists are served first because a request at the back of a deep list otherwise holds its link's reorder head and stops the link's responses (see Run records, workload). The priority masks are registered, so the pick path gains no gate.
 
 Staging credits. A vault has STAGING_ENTRIES + 1 credits, one per staging entry and one for the port register. A credit is taken at the pick and returned in the cycle after the vault takes the flit. A vault without a credit may still be picked when it dequeued six cycles earlier, because its oldest flit is then due to leave the port. If the credit has not come back by the pick cycle, the pick is cancelled in cycle 4: head, count, credits and the slot stay as they were and the lane is dropped in cycle 5. This keeps the two-cycle data-flit cadence with two staging entries.
 
 Data-flit cadence. The pointer chase (head register, pick, pointer SRAM address; pointer SRAM data, bank mux, head register) takes two cycles, so a vault dequeues at most every second cycle. Without contention the data flits of a packet reach the vault port at cycles 10, 12 and 14 (design review R1). One tail slot per queue is a requirement, so the chase is not widened.
 
-Free slots. Each bank keeps a 256-bit bitmap of free slots in flops and a free-slot prefetch queue, filled from the bitmap by a find-first search. The search is thereby out of the enqueue cycle. A dequeued slot returns to the bitmap in cycle 4.
+Free slots. Each bank keeps a 256-bit bitmap of free slots in flops and, for each link, a prefetch entry of a free slot. The find-first search runs over two cycles: each group of the bitmap registers its first free slot, and a second stage picks among the groups into a candidate register; a group that gave a slot in the last two cycles sits out, so that a slot is never given twice. The search is thereby out of the enqueue cycle. A dequeued slot returns to the bitmap two cycles after the pick is confirmed in cycle 4, through two registers.
 
 Buffer occupancy. Every flit in the buffer belongs to a request that holds a tag, and a request has at most 4 flits, so the buffer holds at most 4 x 32 x 4 = 512 flits plus 16 tails, which is 528 of its 2,048 slots. The buffer therefore never fills in legal operation, and enqueue never waits for space.
 
