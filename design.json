@@ -53,7 +53,8 @@
       "+test=errors",
       "+test=map_limits",
       "+test=backpressure",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

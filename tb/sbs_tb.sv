@@ -25,57 +25,99 @@ module sbs_tb;
   /* verilator lint_off SYNCASYNCNET */
   longint core_period_ps = 678;
   longint core_high_ps = 338;
+  longint link_period_ps = LINK_PERIOD_PS;
+  longint reg_period_ps = REG_PERIOD_PS;
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
   logic clk_reg = 1'b0;
   logic clk_shift = 1'b0;
 
+  // the models run on clk_core, clk_link and clk_reg, and the block on these pins, set in the same step
+  logic core_pin = 1'b0;
+  logic link_pin = 1'b0;
+  logic reg_pin = 1'b0;
+  logic test_mode = 1'b0;
+
+  function automatic bit scan_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "scan";
+  endfunction
+
+  // test_mode is set before the first clock edge and kept for the whole run
+  initial begin : test_setting
+    if (scan_run()) begin
+      test_mode = 1'b1;
+      core_period_ps = SHIFT_PERIOD_PS;
+      link_period_ps = SHIFT_PERIOD_PS;
+      reg_period_ps = SHIFT_PERIOD_PS;
+    end
+  end
+
   initial begin : core_clock
     real period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    if ($value$plusargs("period_ns=%f", period_ns) && !scan_run()) begin
       core_period_ps = longint'(period_ns * 1000.0);
     end
     // even high and low times keep every core edge on an odd picosecond and every other edge on an even one
     core_high_ps = (core_period_ps / 2) & ~1;
     #(CORE_PHASE_PS * 1ps);
-    forever begin
+    while (!scan_run()) begin
       clk_core = 1'b1;
+      core_pin = 1'b1;
       #(core_high_ps * 1ps);
       clk_core = 1'b0;
+      core_pin = 1'b0;
       #((core_period_ps - core_high_ps) * 1ps);
     end
   end
 
   initial begin : link_clock
     #(LINK_PHASE_PS * 1ps);
-    forever begin
+    while (!scan_run()) begin
       clk_link = 1'b1;
+      link_pin = 1'b1;
       #((LINK_PERIOD_PS / 2) * 1ps);
       clk_link = 1'b0;
+      link_pin = 1'b0;
       #((LINK_PERIOD_PS / 2) * 1ps);
     end
   end
 
   initial begin : reg_clock
     #(REG_PHASE_PS * 1ps);
-    forever begin
+    while (!scan_run()) begin
       clk_reg = 1'b1;
+      reg_pin = 1'b1;
       #((REG_PERIOD_PS / 2) * 1ps);
       clk_reg = 1'b0;
+      reg_pin = 1'b0;
       #((REG_PERIOD_PS / 2) * 1ps);
     end
   end
 
-  // clk_shift runs only where a run asks for it; test_mode stays 0, so it clocks nothing
+  // clk_shift runs only where a run asks for it. with test_mode 0 it clocks nothing, and with test_mode 1
+  // it clocks every domain while the functional pins stay low, so the models follow it.
   bit shift_clock_on = 1'b0;
 
   initial begin : shift_clock
-    wait (shift_clock_on);
+    if (!scan_run()) begin
+      wait (shift_clock_on);
+    end
     #(SHIFT_PHASE_PS * 1ps);
     forever begin
       clk_shift = 1'b1;
+      if (test_mode) begin
+        clk_core = 1'b1;
+        clk_link = 1'b1;
+        clk_reg = 1'b1;
+      end
       #((SHIFT_PERIOD_PS / 2) * 1ps);
       clk_shift = 1'b0;
+      if (test_mode) begin
+        clk_core = 1'b0;
+        clk_link = 1'b0;
+        clk_reg = 1'b0;
+      end
       #((SHIFT_PERIOD_PS / 2) * 1ps);
     end
   end
@@ -121,7 +163,6 @@ module sbs_tb;
   logic rst_core_n = 1'b0;
   logic rst_link_n = 1'b0;
   logic rst_reg_n = 1'b0;
-  logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -325,9 +366,9 @@ module sbs_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .clk_core(clk_core),
-    .clk_link(clk_link),
-    .clk_reg(clk_reg),
+    .clk_core(core_pin),
+    .clk_link(link_pin),
+    .clk_reg(reg_pin),
     .clk_shift(clk_shift),
     .rst_core_n(rst_core_n),
     .rst_link_n(rst_link_n),
@@ -414,7 +455,7 @@ module sbs_tb;
 
     // request credits
     if (link_rx_credit[link]) begin
-      if (!rst_core_n && now >= core_fall_ps + CORE_RESET_LINK_MARGIN * LINK_PERIOD_PS) begin
+      if (!rst_core_n && now >= core_fall_ps + CORE_RESET_LINK_MARGIN * link_period_ps) begin
         fail($sformatf("link %0d: rx_credit pulse while rst_core_n is low", link));
       end
       state.credits++;
@@ -504,7 +545,7 @@ module sbs_tb;
     if (models_ready) begin
       if (!rst_link_n) begin
         for (int link = 0; link < LINKS; link++) begin
-          if (now >= link_fall_ps + RESET_MARGIN * LINK_PERIOD_PS) begin
+          if (now >= link_fall_ps + RESET_MARGIN * link_period_ps) begin
             if (link_rx_credit[link]) begin
               fail($sformatf("link %0d: rx_credit pulse while rst_link_n is low", link));
             end
@@ -780,10 +821,10 @@ module sbs_tb;
     now = now_ps();
     if (models_ready) begin
       if (!rst_reg_n) begin
-        if (now >= reg_fall_ps + RESET_MARGIN * REG_PERIOD_PS && reg_ack) begin
+        if (now >= reg_fall_ps + RESET_MARGIN * reg_period_ps && reg_ack) begin
           fail("reg_ack high while rst_reg_n is low");
         end
-      end else if (now >= reg_fall_ps + RESET_MARGIN * REG_PERIOD_PS) begin
+      end else if (now >= reg_fall_ps + RESET_MARGIN * reg_period_ps) begin
         if (reg_ack && !monitor_ack && !monitor_req) begin
           fail("reg_ack rose without reg_req");
         end
@@ -844,6 +885,20 @@ module sbs_tb;
     end
   endfunction
 
+  function automatic logic [31:0] defined_bits(logic [15:0] address);
+    if (address[15:4] == REG_TAG_LIMIT0[15:4]) begin
+      return 32'h0000_003F;
+    end
+    case (address[15:2])
+      REG_ID[15:2]: return 32'hFFFF_FFFF;
+      REG_VAULT_MAP[15:2]: return 32'h0000_001F;
+      REG_STATUS[15:2]: return 32'h0000_01FF;
+      REG_RX_PARITY_ERRORS[15:2], REG_RX_LENGTH_ERRORS[15:2], REG_RSP_UNEXPECTED[15:2],
+      REG_POINTER_PARITY_ERRORS[15:2]: return 32'h0000_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit done, input bit immediate);
     int cycles;
@@ -886,6 +941,9 @@ module sbs_tb;
     read_data = reg_rdata;
     if (write) begin
       write_end(address, data);
+    end else if ($isunknown(read_data) || (read_data & ~defined_bits(address)) != 0) begin
+      fail($sformatf("register read of %h gave %h, with bits set or unknown outside %h", address, read_data,
+                     defined_bits(address)));
     end
     reg_req = 1'b0;
     cycles = 0;
@@ -1132,7 +1190,7 @@ module sbs_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
 
   task automatic configure_vaults(input ready_mode_t mode, input int ready_percent, input int latency_min,
                                   input int latency_max, input length_mode_t length, input int gap_max);
@@ -1504,6 +1562,37 @@ module sbs_tb;
       end
     end
     drain(20000, 1'b1);
+
+    // the vaults then answer the old and the new requests of each link in random order
+    step("a link reset with 20 requests of each link at the vaults, and 10 more accepted after it");
+    configure_vaults(READY_ALWAYS, 100, 2, 40, LENGTH_RANDOM, 1);
+    hold_responses(1'b1);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int index = 0; index < 20; index++) begin
+        void'(send_packet(link, 1 + index % MAX_FLITS, sb.random.below(VAULTS), 0, 0));
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      wait_outstanding(link, 20, 3000);
+    end
+    assert_resets(1'b0, 1'b1, 1'b0);
+    wait_until_ps(link_fall_ps + 20_000);
+    release_resets(1'b0, 1'b1, 1'b0);
+    wait_credits("after the link reset with 20 requests outstanding");
+    for (int link = 0; link < LINKS; link++) begin
+      for (int index = 0; index < 10; index++) begin
+        void'(send_packet(link, 1 + index % MAX_FLITS, sb.random.below(VAULTS), 0, 0));
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      wait_outstanding(link, 30, 3000);
+      if (sb.outstanding[link] != 30) begin
+        fail($sformatf("link %0d: %0d requests at the vaults, expected the 20 from before the link reset and 10 after",
+                       link, sb.outstanding[link]));
+      end
+    end
+    hold_responses(1'b0);
+    drain(20000, 1'b1);
   endtask
 
   task automatic test_reset_reg();
@@ -1629,6 +1718,31 @@ module sbs_tb;
     sources(1'b1);
     repeat (1500) @(posedge clk_core);
     drain(20000, 1'b1);
+
+    // each read is done while the resets named in its check are still low
+    step("core and link resets together, the core reset ending first");
+    assert_resets(1'b1, 1'b1, 1'b0);
+    wait_until_ps(core_fall_ps + 20_000);
+    check_register(REG_STATUS, 32'h0000_0100, 32'hFFFF_FFFF, "STATUS in a core and link reset");
+    release_resets(1'b1, 1'b0, 1'b0);
+    repeat (40) @(posedge clk_core);
+    check_register(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "STATUS in a link reset after the core reset");
+    release_resets(1'b0, 1'b1, 1'b0);
+    wait_credits("after the link reset that outlasts a core reset");
+    check_register(REG_STATUS, STATUS_RUNNING, 32'hFFFF_FFFF, "STATUS after both resets");
+
+    step("core and link resets together, the link reset ending first");
+    assert_resets(1'b1, 1'b1, 1'b0);
+    wait_until_ps(core_fall_ps + 20_000);
+    release_resets(1'b0, 1'b1, 1'b0);
+    repeat (40) @(posedge clk_core);
+    check_register(REG_STATUS, 32'h0000_0100, 32'hFFFF_FFFF, "STATUS in a core reset that outlasts a link reset");
+    release_resets(1'b1, 1'b0, 1'b0);
+    wait_credits("after the core reset that outlasts a link reset");
+    check_register(REG_STATUS, STATUS_RUNNING, 32'hFFFF_FFFF, "STATUS after both resets");
+    sources(1'b1);
+    repeat (500) @(posedge clk_core);
+    drain(20000, 1'b1);
   endtask
 
   task automatic test_errors();
@@ -1739,6 +1853,30 @@ module sbs_tb;
     drain(10000, 1'b1);
     check_counters();
     register_write(REG_RSP_UNEXPECTED, 32'h0);
+
+    // tags are allocated in order, so 96 requests in a row give every tag of a link all three lengths. a tag
+    // limit of 8 keeps each tag free for 24 allocations, so that the flits past the fourth, which the crossbar
+    // may hold back, arrive before their tag is given to a new request and are counted, not taken.
+    step("every tag of every link answered with 4 flits and last, 5 flits, and 6 flits without last");
+    program_registers(int'(VAULT_SHIFT_RESET), 8, 8, 8, 8);
+    for (int kind = 0; kind < 3; kind++) begin
+      vaults[9 + kind].length_mode = LENGTH_FIXED;
+      vaults[9 + kind].fixed_length = MAX_FLITS + kind;
+      vaults[9 + kind].omit_last = kind == 2;
+    end
+    for (int index = 0; index < 3 * TAGS; index++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        void'(send_packet(link, 1 + index % 2, 9 + index % 3, 0, 0));
+      end
+    end
+    drain(20000, 1'b1);
+    check_counters();
+    register_write(REG_RSP_UNEXPECTED, 32'h0);
+    for (int kind = 0; kind < 3; kind++) begin
+      vaults[9 + kind].length_mode = LENGTH_SAME;
+      vaults[9 + kind].omit_last = 1'b0;
+    end
+    program_registers(int'(VAULT_SHIFT_RESET), 32, 32, 32, 32);
 
     step("an rx flit into a full ingress buffer sets the overflow bit until the link reset");
     register_write(limit_address(2), 32'h0);
@@ -1900,7 +2038,11 @@ module sbs_tb;
     drain(20000, 1'b1);
   endtask
 
+  localparam int HELD_VAULT = 5;
+  localparam int RHYTHM_OFFSET[LINKS] = '{0, 4, 3, 1};
+
   task automatic test_backpressure();
+    int offset;
     int depths[LINKS] = '{1, 2, 4, 3};
     int drains[LINKS] = '{3, 6, 1, 2};
     int grants[LINKS] = '{100, 60, 50, 100};
@@ -1945,6 +2087,61 @@ module sbs_tb;
       vaults[vault].ready_mode = READY_RANDOM;
     end
     drain(60000, 1'b1);
+
+    // the held packets stay in the buffer while the packets of the other vaults fill it around them and leave
+    step("one vault holds 80 packets while the others fill the buffer and empty it again");
+    configure_vaults(READY_RANDOM, 0, 2, 20, LENGTH_SAME, 0);
+    configure_links(16, 1, 0, 1, MAX_FLITS);
+    for (int index = 0; index < 20; index++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        void'(send_packet(link, MAX_FLITS, HELD_VAULT, 0, 0));
+      end
+    end
+    repeat (800) @(posedge clk_core);
+    for (int index = 0; index < 12; index++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        void'(send_packet(link, MAX_FLITS, (HELD_VAULT + 1 + sb.random.below(VAULTS - 1)) % VAULTS, 0, 0));
+      end
+    end
+    repeat (800) @(posedge clk_core);
+    for (int vault = 0; vault < VAULTS; vault++) begin
+      if (vault != HELD_VAULT) begin
+        vaults[vault].ready_percent = 100;
+      end
+    end
+    for (int index = 0; index < 60; index++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        void'(send_packet(link, 1 + index % MAX_FLITS, (HELD_VAULT + 1 + sb.random.below(VAULTS - 1)) % VAULTS, 0,
+                          0));
+      end
+    end
+    repeat (3000) @(posedge clk_core);
+    if (!vault_req_valid[HELD_VAULT] || vaults[HELD_VAULT].assembly.size() != 0) begin
+      fail($sformatf("vault %0d was to hold its first packet at the port, with req_ready low", HELD_VAULT));
+    end
+    vaults[HELD_VAULT].ready_percent = 100;
+    drain(20000, 1'b1);
+
+    // 38 link cycles are close to 56 core cycles, so each link meets the buffer at the same point of its
+    // bank rotation for every packet, and the staggered starts bring the four links to the same point
+    step("every link sends 32 packets of 4 flits in a steady rhythm while the vaults hold, for 8 start phases");
+    for (int phase = 0; phase < 8; phase++) begin
+      configure_vaults(READY_RANDOM, 0, 2, 20, LENGTH_SAME, 0);
+      for (int cycle = 0; cycle < 38 * TAGS + 8; cycle++) begin
+        @(posedge clk_link);
+        for (int link = 0; link < LINKS; link++) begin
+          offset = cycle - phase - RHYTHM_OFFSET[link];
+          if (offset >= 0 && offset % 38 == 0 && offset / 38 < TAGS) begin
+            void'(send_packet(link, MAX_FLITS, (4 * (offset / 38) + link) % VAULTS, 0, 0));
+          end
+        end
+      end
+      repeat (300) @(posedge clk_core);
+      for (int vault = 0; vault < VAULTS; vault++) begin
+        vaults[vault].ready_percent = 100;
+      end
+      drain(20000, 1'b1);
+    end
   endtask
 
   task automatic test_mixed();
@@ -2014,6 +2211,29 @@ module sbs_tb;
     end
   endtask
 
+  task automatic test_scan();
+    watchdog_ps = 200_000_000;
+    configure_vaults(READY_RANDOM, 80, 2, 12, LENGTH_RANDOM, 1);
+    configure_links(16, 1, 10, 1, MAX_FLITS);
+    power_on();
+
+    step("test_mode 1 with scan_en 0: every domain runs on clk_shift");
+    check_reset_values("in test mode");
+    check_register(REG_STATUS, STATUS_RUNNING, 32'hFFFF_FFFF, "STATUS in test mode");
+    program_registers(9, 6, 12, 20, 63);
+    check_register(REG_VAULT_MAP, 32'd9, 32'hFFFF_FFFF, "VAULT_MAP in test mode");
+    check_register(limit_address(0), 32'd6, 32'hFFFF_FFFF, "TAG_LIMIT 0 in test mode");
+    check_register(limit_address(3), 32'd63, 32'hFFFF_FFFF, "TAG_LIMIT 3 in test mode");
+    void'(send_packet(1, 3, sb.random.below(VAULTS), 0, 32'h2));
+    sb.expected_parity_errors++;
+    sources(1'b1);
+    repeat (1500) @(posedge clk_core);
+    drain(20000, 1'b1);
+    if (sb.answered_count < 100) begin
+      fail($sformatf("only %0d responses in test mode", sb.answered_count));
+    end
+  endtask
+
   // sequence
 
   initial begin : sequencer
@@ -2044,6 +2264,7 @@ module sbs_tb;
       "map_limits": test_map_limits();
       "backpressure": test_backpressure();
       "mixed": test_mixed();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
