@@ -61,7 +61,7 @@
   "model": "model/sbs_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sbs_func.sdc", "constraints/sbs_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sbs_func.sdc"]},
   "goal": {"figure": "bench_req_flits_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -218,7 +218,9 @@ rx flit while the ingress buffer is full         dropped, no credit returned for
 response flit whose tag is not outstanding       taken (ready stays high), dropped, counted in RSP_UNEXPECTED
 response flit for a tag whose response is done   as above
 response reaches 4 flits without last            the 4th flit ends it and is sent with error and last set and its data;
-                                                 later flits of that tag count as not outstanding
+                                                 later flits of that tag are dropped as not outstanding until the tag
+                                                 is allocated again; a vault controller must not send them, and one
+                                                 that does may have them taken as the next request's response
 pointer word with bad parity                     counted in POINTER_PARITY_ERRORS; the buffer goes on with the word as read
 ================================================ ==========================================================================
 
