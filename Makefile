@@ -10,9 +10,9 @@ include tools/equivalence.mk
 
 .PHONY: bench early ci
 
-# bench, design and lock checks of the sign-off command
+# lock, design, bench, coverage and mutant checks of the sign-off command
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
 # constraints and taps on the placed layout, every mode and corner
 early: place

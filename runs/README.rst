@@ -7,6 +7,7 @@ Run                Stage reached                  Commit      WNS (ps)     TNS (
 sizing             synthesis, S = 1 to 5          a2da6d4     see record   n/a        n/a       n/a        n/a    33,842-37,227
 workload           bench, workload run            d24a1e9     n/a          n/a        n/a       n/a        n/a    n/a
 placement          placement, SS, ideal clocks    4eef337     -67.2        -2,602     n/a       n/a        n/a    24,962 (first)
+mutants            bench, mutants and coverage    ea7d73d     n/a          n/a        n/a       n/a        n/a    n/a
 ================== ============================== =========== ============ ========== ========= ========== ====== ============
 
-Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst).
+Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst).
