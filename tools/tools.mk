@@ -5,6 +5,8 @@ EQCHECK ?= eqcheck
 export FLOW_THREADS ?= 8
 
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/sbs/base
+ORFS_LOGS = $(FLOW_BUILD)/orfs/logs/asap7/sbs/base
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/sbs/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
 	SBS_HOME=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
@@ -47,3 +49,71 @@ $(FLOW_REPORTS)/placed_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report_place
 		RUN_LOG_NAME_STEM=placed_timing > $(FLOW_REPORTS)/placed_timing.log 2>&1 \
 		|| { tail -20 $(FLOW_REPORTS)/placed_timing.log; exit 1; }
 	cat $@ $(FLOW_REPORTS)/placed_loops.txt $(FLOW_REPORTS)/placed_cells.txt
+
+# worst placed slack into and out of each offset group, from which the offsets are chosen
+$(FLOW_REPORTS)/placed_sram_paths.txt: $(ORFS_RESULTS)/3_place.odb flow/report_sram_paths.tcl flow/offsets.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_sram_paths.tcl FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
+		RUN_LOG_NAME_STEM=placed_sram_paths > $(FLOW_REPORTS)/placed_sram_paths.log 2>&1 \
+		|| { tail -20 $(FLOW_REPORTS)/placed_sram_paths.log; exit 1; }
+	cat $@
+
+# clock tree, scheduled offsets and timing repair, both corners
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_detach.tcl flow/cts_offsets.tcl \
+		flow/clock_tree.tcl flow/offsets.tcl
+	$(ORFS) BOTH_CORNERS=1 do-cts
+	ODB_FILE=$@ DEF_FILE=$(ORFS_RESULTS)/4_cts.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+
+# clock and timing figures of a stage, one corner loaded in each session
+# Every corner is reported before a miss fails the rule. A report that fails is kept as .failed.txt.
+clock_report = failed=0; $(foreach corner,$(4),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl \
+	FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) CORNERS=$(lastword $(subst :, ,$(corner))) \
+	REPORT_CORNER=$(firstword $(subst :, ,$(corner))) REPORT_ODB=$(1).odb \
+	REPORT_PARASITICS=$(2) REPORT_NAME=$(3) RUN_LOG_NAME_STEM=$(3)_$(firstword $(subst :, ,$(corner))) \
+	> $(FLOW_REPORTS)/$(3)_$(firstword $(subst :, ,$(corner))).log 2>&1 \
+	|| { tail -3 $(FLOW_REPORTS)/$(3)_$(firstword $(subst :, ,$(corner))).log; failed=1; \
+	mv -f $(FLOW_REPORTS)/$(3)_$(firstword $(subst :, ,$(corner))).txt \
+		$(FLOW_REPORTS)/$(3)_$(firstword $(subst :, ,$(corner))).failed.txt; };) test $$failed -eq 0
+
+$(FLOW_REPORTS)/cts_clocks_ss.txt: $(ORFS_RESULTS)/4_cts.odb flow/report_clocks.tcl
+	mkdir -p $(FLOW_REPORTS)
+	grep -E "^clock tree:|RSZ-00(32|40|51|59|62)" $(ORFS_LOGS)/4_1_cts.log > $(FLOW_REPORTS)/cts_steps.txt
+	$(call clock_report,4_cts,placement,cts_clocks,ss:slow tt:typ ff:fast)
+	cat $(FLOW_REPORTS)/cts_clocks_*.txt
+
+# global route, which fails on any overflow
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/route_prepare.tcl
+	$(ORFS) BOTH_CORNERS=1 do-grt
+	ODB_FILE=$@ DEF_FILE=$(ORFS_RESULTS)/5_1_grt.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	mkdir -p $(FLOW_REPORTS)
+	grep -E "GRT-90(10|11|38)|GRT-0018" $(ORFS_LOGS)/5_1_grt.log | tail -8 > $(FLOW_REPORTS)/grt_overflow.txt
+	cat $(FLOW_REPORTS)/grt_overflow.txt
+	! grep -q "exceed the adjusted capacity" $(FLOW_REPORTS)/grt_overflow.txt \
+		|| { mv $@ $(ORFS_RESULTS)/5_1_grt_overflow.odb; echo "global route overflows"; exit 1; }
+
+$(FLOW_REPORTS)/grt_clocks_ss.txt: $(ORFS_RESULTS)/5_1_grt.odb flow/report_clocks.tcl
+	$(call clock_report,5_1_grt,global_routing,grt_clocks,ss:slow ff:fast)
+	cat $(FLOW_REPORTS)/grt_clocks_*.txt
+
+# detailed route and filler cells
+# The violation count is written whether or not the route closes, and a route with violations is moved aside.
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_keep.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) BOTH_CORNERS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; status=$$?; \
+	{ grep -E "DRT-0199|DRT-9910" $(ORFS_LOGS)/5_2_route.log | tail -3; \
+		grep -A11 "^Viol/Layer" $(ORFS_LOGS)/5_2_route.log | tail -12; \
+		echo "violations in the router's report: $$(grep -c "violation type" $(ORFS_REPORTS)/5_route_drc.rpt)"; } \
+		> $(FLOW_REPORTS)/route_drc.txt; \
+	cat $(FLOW_REPORTS)/route_drc.txt; test $$status -eq 0
+	ODB_FILE=$@ DEF_FILE=$(ORFS_RESULTS)/5_route.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+	grep -q "router's report: 0$$" $(FLOW_REPORTS)/route_drc.txt \
+		|| { mv $@ $(ORFS_RESULTS)/5_route_violations.odb; echo "the route has violations"; exit 1; }
+
+$(FLOW_REPORTS)/route_clocks_ss.txt: $(ORFS_RESULTS)/5_route.odb flow/report_clocks.tcl
+	$(call clock_report,5_route,extract,route_clocks,ss:slow ff:fast)
+	cat $(FLOW_REPORTS)/route_clocks_*.txt
+
+# final report, final DEF and the GDS merge
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) BOTH_CORNERS=1 do-finish
+	$(ORFS) do-gds
