@@ -64,3 +64,44 @@ export LAYER_PARASITICS_FILE = $(SBS_HOME)/flow/parasitics.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POWER_LAYERS = M8 M9
+
+# clock tree
+# The front half times the slow corner alone. From the clock tree on both corners are timed, so the stage rules
+# set BOTH_CORNERS, and the placed results stay as they were.
+ifeq ($(BOTH_CORNERS),1)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL = $(SBS_HOME)/flow/cts_detach.tcl
+# SLVT tree cells, because LVT and RVT trees reach 500 ps and more at SS
+export CTS_ARGS = -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+export OFFSETS_TCL = $(SBS_HOME)/flow/offsets.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SBS_HOME)/flow/cts_offsets.tcl
+# the flow unsets SDC_FILE before the tree, and the constraints are read again once it is built
+export CTS_SDC_FILE = $(SDC_FILE)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# timing repair after the tree
+# Hold is repaired with the offsets in place. A margin of 2 ps took the hold buffers over their limit of 7% of
+# the cell area, so there is none.
+export HOLD_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0
+
+# global route
+# The east strip and the east ends of the macro rows overflow with the platform's adjustment of 0.25 on
+# every layer, so the hook gives M5 and M7 their full capacity. It also clears the reorder pin channels and
+# spreads the cells at the east edge.
+export PRE_GLOBAL_ROUTE_TCL = $(SBS_HOME)/flow/route_prepare.tcl
+
+# detailed route
+# The pins at the west and east edges leave more nets than tracks beside them, and four rounds did not close the
+# route there. It is given up to 20 minutes, and wires may leave the tracks near the pins.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -droute_time_limit 1200 -spread_off_track -verbose 1
+export POST_DETAIL_ROUTE_TCL = $(SBS_HOME)/flow/route_keep.tcl
+
+# finish
+# fakeregfile ships no GDS, and the fakerams none that the merge reads
+export GDS_ALLOW_EMPTY = fake.*

@@ -43,3 +43,33 @@ check-floorplan-cases:
 	@echo "the floorplan check rejects $(FLOORPLAN_BAD) on every target"
 
 flow: synth floorplan place placed-timing layout-picture check-floorplan check-floorplan-cases
+
+.PHONY: offset-paths cts
+
+offset-paths: $(FLOW_REPORTS)/placed_sram_paths.txt
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+.PHONY: cts-report
+
+cts-report: $(FLOW_REPORTS)/cts_clocks_ss.txt
+
+.PHONY: grt grt-report route route-report final routed-picture
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+grt-report: $(FLOW_REPORTS)/grt_clocks_ss.txt
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+route-report: $(FLOW_REPORTS)/route_clocks_ss.txt
+
+final: $(ORFS_RESULTS)/6_final.def
+
+routed-picture: $(FLOW_BUILD)/sbs_routed.png
+
+$(FLOW_BUILD)/sbs_routed.png: $(ORFS_RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ORFS_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/sbs_routed_full.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
+	convert $(FLOW_BUILD)/sbs_routed_full.png -resize 400x -colors 48 PNG8:$@

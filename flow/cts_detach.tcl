@@ -1,0 +1,43 @@
+# clock wires are routed on M5 and above, so they are estimated by M5 rather than the platform's average
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well before the registers. The pins are
+# hung on the register tree after it is built, each at its scheduled offset.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+if {[llength $::sram_clock_pins] != 32} {
+    error "found [llength $::sram_clock_pins] SRAM clock pins, not 32"
+}
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# root muxes beside their ports
+# Placement left the muxes over 150 um from the clock pins, and the tree would buffer that wire before the
+# root. The muxes and clock gates take SLVT to keep the insertion delay under 380 ps at SS.
+source $::env(SBS_HOME)/flow/clock_tree.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach port {clk_core clk_link clk_reg} {
+    set mux [$block findInst [get_full_name [clock_root_mux $port]]]
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$die xMin] + 2 * $dbu), [$die xMax] - 3 * $dbu)}]
+    set y [expr {min(max([$pin yMin], [$die yMin] + 2 * $dbu), [$die yMax] - 3 * $dbu)}]
+    $mux setLocation $x $y
+    $mux swapMaster [$db findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx1_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    }
+}
+detailed_placement
