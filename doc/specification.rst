@@ -41,20 +41,19 @@ Request pipeline
 
 Cycle 0 is the cycle in which the header sits in the ingress FIFO's core-side output register. The header reaches the vault port register in cycle 8, which is 9 cycles counted from both ends, the specification's limit.
 
-======= ======================================================================================= ====================
-Cycle   Work                                                                                    Place
-======= ======================================================================================= ====================
-0       core-side output register; vault decode; tag allocation; wire to the central column     west to centre
-1       enqueue input buffer; arbitration; vault lock; next-tail allocation; registered          centre, west side
-2       pointer SRAM write at the tail slot; queue count and tail update                        centre
-3       flit SRAM write at the same slot; dequeue pick; pointer SRAM read address               banks, centre
-4       pointer SRAM data; 8-way bank mux; head register; flit SRAM read address             centre
-        (or the pick cancelled)
-5       flit SRAM data; 8-way bank mux; dequeue lane register                                   centre, east side
-6       wire stage east                                                                         east
-7       staging queue, bypassed when empty                                                      east
-8       vault request port register                                                             east edge
-======= ======================================================================================= ====================
+======= =============================================================================================== ====================
+Cycle   Work                                                                                            Place
+======= =============================================================================================== ====================
+0       core-side output register; vault decode; tag allocation; wire to the central column             west to centre
+1       enqueue input buffer; arbitration; vault lock; next-tail allocation; registered                 centre, west side
+2       pointer SRAM write at the tail slot; queue count and tail update                                centre
+3       flit SRAM write at the same slot; dequeue pick; pointer SRAM read address                       banks, centre
+4       pointer SRAM data; 8-way bank mux; head register; flit SRAM read address, or the pick cancelled centre
+5       flit SRAM data; 8-way bank mux; dequeue lane register                                           centre, east side
+6       wire stage east                                                                                 east
+7       staging queue, bypassed when empty                                                              east
+8       vault request port register                                                                     east edge
+======= =============================================================================================== ====================
 
 Every SRAM of a bank is accessed at most once per cycle. The flit SRAM is accessed exactly one cycle after the pointer SRAM, for writes and reads alike, so a schedule that is free of conflicts on the pointer SRAMs is free of them on the flit SRAMs, and the flit SRAMs can sit in the bank rows away from the queue manager. The writes of a cycle are decided and registered one cycle earlier, so the pick reads a registered write-bank mask and never waits on the enqueue grant of the same cycle. Writes have priority over reads. The staging port register loads only while it is empty, so that the vault's ready drives only the valid flop; a staging backlog therefore drains at one flit every second cycle, the rate of the pointer chase.
 
@@ -199,14 +198,14 @@ Power. Rails on M1 and M2, straps on M5 and M6 (macro grids on M5 over the SRAMs
 Clocking
 --------
 
-======== ========== ==================================================================
-Clock    Period     Setup uncertainty (3%), hold uncertainty 8 ps
-======== ========== ==================================================================
-clk_core 678 ps     20.34 ps
-clk_link 1,000 ps   30 ps
-clk_reg  10 ns      300 ps
-clk_shift 5 ns      150 ps (mode shift only)
-======== ========== ==================================================================
+========= ========== ==================================================================
+Clock     Period     Setup uncertainty (3%), hold uncertainty 8 ps
+========= ========== ==================================================================
+clk_core  678 ps     20.34 ps
+clk_link  1,000 ps   30 ps
+clk_reg   10 ns      300 ps
+clk_shift 5 ns       150 ps (mode shift only)
+========= ========== ==================================================================
 
 Each functional clock enters through a clock mux at its root that selects clk_shift when test_mode is 1. test_mode is static for a whole test, so the muxes never switch between running clocks. Clock gates are integrated clock gate cells behind sbs_clock_gate, with the test enable on scan_en. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, and 10% on the SRAMs, whose views are typical only, so every SRAM figure is an estimate. Hold is checked at SS and FF.
 
