@@ -33,8 +33,8 @@ check-floorplan: $(ORFS_RESULTS)/3_place.odb
 FLOORPLAN_BAD = tests/cases/floorplan_bad
 check-floorplan-cases:
 	mkdir -p $(FLOW_REPORTS)
-	python3 flow/check_floorplan.py --settings $(FLOORPLAN_BAD)/config.mk --floorplan $(FLOORPLAN_BAD)/floorplan.def \
-		--placed $(FLOORPLAN_BAD)/placed.def --chains $(FLOORPLAN_BAD)/scan_chains.toml \
+	python3 flow/check_floorplan.py --settings $(FLOORPLAN_BAD)/config.mk --floorplan $(FLOORPLAN_BAD)/floorplan_def.txt \
+		--placed $(FLOORPLAN_BAD)/placed_def.txt --chains $(FLOORPLAN_BAD)/scan_chains.toml \
 		> $(FLOW_REPORTS)/check_floorplan_bad.txt; test $$? -eq 1
 	for target in "utilization and outline" "macro keep-outs" "macro orientation" "pin sides per interface" \
 			"scan chains" "routing layers"; do \
