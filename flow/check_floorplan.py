@@ -23,7 +23,9 @@ def read_text(path):
 # settings
 
 SETTING = re.compile(r"^(?:override\s+)?(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?=|:=|=)\s*(.*)$")
-CONDITIONAL = re.compile(r"^(ifndef|ifdef)\s+\w+$|^endif$|^export\s+[A-Z_][A-Z0-9_]*$")
+# Conditional lines are passed over and the settings inside them are read as if they applied; the checks here
+# read only floorplan settings, which no conditional sets.
+CONDITIONAL = re.compile(r"^(ifndef|ifdef)\s+\w+$|^(ifeq|ifneq)\s*\(.*\)$|^else$|^endif$|^export\s+[A-Z_][A-Z0-9_]*$")
 
 
 def read_settings(path, known):
