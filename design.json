@@ -10,6 +10,7 @@
     "rtl/sbs_sram_pointer.sv",
     "rtl/sbs_sram_reorder.sv",
     "rtl/sbs_cdc_fifo.sv",
+    "rtl/sbs_flush_handshake.sv",
     "rtl/sbs_link_ingress.sv",
     "rtl/sbs_link_egress.sv",
     "rtl/sbs_reorder.sv",

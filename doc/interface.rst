@@ -244,14 +244,17 @@ The minimum lengths cover the synchronizers into each domain that the reset must
 Core reset alone (rst_core_n):
 
 * Registers keep their contents.
-* Ingress. When the link side of link i sees the core reset, it flushes the ingress buffer once and returns a credit for every flit that it drops, as soon as the core is out of reset. If the last flit that it received before the flush left a packet open, it also drops the flits up to and including that packet's last flag (or its 4th flit). Such a packet was accepted with its header, so it is answered with one errored response like every other request that the flush loses. Flits that arrive during the reset are otherwise kept in the buffer and are decoded once the core is out of reset. No new credits are given while the core is in reset.
+* Ingress. When the link side of link i sees the core reset, it flushes the ingress buffer once and returns a credit for every flit that it drops when request credits resume (see below). If the last flit that it received before the flush left a packet open, it also drops the flits up to and including that packet's last flag, however many there are. Such a packet was accepted with its header, so it is answered with one errored response like every other request that the flush loses. Flits that arrive during the reset are otherwise kept in the buffer and are decoded once the core is out of reset.
 * Egress. The link side flushes the egress buffer. A response that is partly sent on the link is completed with one flit with last and error set. Then, for every request that the link accepted before the flush and that has not been answered, the link side sends one single-flit response with last and error set, in request order, before any response from the core. The block keeps the count of accepted, unanswered requests of each link in clk_link for this.
+* Request count. A request is accepted with the first flit after a last flag or after rst_link_n. Requests are counted by last flags alone, so a packet that is cut at its 4th flit is one request and gets one response.
+* Request credits. No new credits are given while the core is in reset. They resume when the link side sees the core out of reset and has sent the completing flit and every errored response that it owes. A link layer that holds back its response credits therefore cannot add requests at every core reset, and the count of unanswered requests stays bounded.
+* Repeated core resets. A core reset that begins a few cycles after an earlier one has ended flushes both buffers of every link again. The core side of a link starts only after its link side has flushed for the latest core reset that it has seen, so no flit kept from before that flush is decoded. A gap too short for the link side to see makes the two resets one, and the core does not start within it.
 * Vault ports: req_valid and rsp_ready are 0 while the core is in reset.
 
 Link reset alone (rst_link_n):
 
 * The link sides of all 4 links are cleared. rx_credit and tx_valid are 0 during the reset.
-* Ingress. A packet that the core has started is finished, because all its flits are already in the buffer, so no vault stays locked. The rest of the buffer is dropped.
+* Ingress. A packet that the core has started is finished, because all its flits are already in the buffer, so no vault stays locked. The rest of the buffer is dropped. A finished packet that ends at its 4th flit without a last flag is not followed by a tail drop, and the first flit after the link reset is taken as a header.
 * Egress. The core goes on reading out responses owed to requests accepted before the link reset and discards them, so every tag comes free. Responses to requests accepted after the reset follow in order.
 * After the reset, each link receives 16 request credits once its core side is ready, and the block waits for the link layer's response credits.
 

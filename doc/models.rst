@@ -135,7 +135,7 @@ Each counterexample below is kept as a variant of its model. The variant sets on
 Decisions
 ---------
 
-These rules were needed to write the models and are not stated in Interface of the SBS switch.
+These rules were needed to write the models. The first is now stated in Interface of the SBS switch, Resets, and the round robin of the dequeue scheduler in Specification of the SBS switch, Request pipeline. The others are choices of the models that the interface leaves open.
 
 * A request is counted as accepted at the first flit after a last flag (or after a reset), so a packet longer than 4 flits counts once. The link side keeps this count for the errored responses after a core reset.
 * The count of discarded responses after a link reset is the number of allocated tags of the link when the core side sees the reset, including a packet being finished.
@@ -148,12 +148,14 @@ These rules were needed to write the models and are not stated in Interface of t
 Counterexamples
 ---------------
 
-The first five counterexamples are faults or gaps of Interface of the SBS switch as it stands, and each needs a change to it. The last three remove a rule that the specification already has, to show that the checks find the fault. Traces are told in design terms, with the model's limit of 2 flits read as 4.
+The first five counterexamples were faults or gaps of Interface of the SBS switch. Their rules are now stated in its Resets section, and the status of the RTL is given with each. The last three remove a rule that the specification already has, to show that the checks find the fault. Traces are told in design terms, with the model's limit of 2 flits read as 4.
 
 Second core reset without a flush
   A 2-flit packet arrives during a core reset and is kept. The reset ends, and the core takes the header. Before the link side has seen the end of the reset, a second core reset begins. The link side still sees its synchronized reset as asserted, so it does not flush again, and after the second reset the data flit left in the ingress buffer is decoded as a header.
 
   The decision is that every assertion of rst_core_n requests its own flush, and the core stays in reset until every link side has flushed for that assertion.
+
+  The RTL already followed this. The link side flushes at every core reset that it sees, and the core side of a link starts only when it sees the link side's ready level, which falls with the flush.
 
   The directed test sends a 2-flit packet on link 0 during a core reset of the minimum length 20 ns and asserts a second core reset 1 to 8 clk_core cycles after the first one ends, one run for each gap. The testbench checks that no vault port shows a packet without its header and that link 0 receives exactly one response for the packet, from the vault or errored.
 
@@ -162,12 +164,16 @@ Unbounded count of unanswered requests
 
   The decision is that the link side returns no request credit while it owes errored responses for a core reset. The count then stays at most 16 + 32 + 8 + 16 = 72 per link (ingress entries, tags, egress entries, and credits held at the flush), which fits 7 bits.
 
+  The RTL returned credits as soon as the core was out of reset. It now holds them while the egress owes errored flits, and Specification of the SBS switch, Resets, gives the bound.
+
   The directed test holds tx_credit at 0, sends 4 requests on link 1, asserts the core reset and then sends requests with the credits that the link layer still holds. The testbench checks that no rx_credit pulse comes until tx_credit resumes and every errored response has been sent.
 
 Tail drop after a flush stops at the 4th flit
   The link layer sends a 6-flit packet with last on its 6th flit. After its 2nd flit a core reset flushes the ingress buffer. The link side drops flits up to the packet's 4th flit, as first specified, and keeps the 5th and 6th. After the reset the core decodes the 5th flit as a header.
 
   The decision is that after a flush the link side drops flits up to and including the next last flag, whatever their count, as the length error does without a reset.
+
+  The RTL stopped the drop at the 4th flit and now drops up to the next last flag.
 
   The directed test sends the 6-flit packet above on link 2 with the core reset after its 2nd flit, and then a 1-flit packet. The testbench checks that only the 1-flit packet reaches a vault and that link 2 receives one errored response for the long packet and one response for the short one.
 
@@ -176,12 +182,16 @@ Request count at the length limit
 
   The decision is that the link side counts requests by last flags only, as stated under Decisions.
 
+  The RTL counts a request when a flit is written after a last flag. A length cut is followed by a drop to the next last flag, and after the fix of the previous counterexample the drop after a flush is as well. The RTL therefore counts by last flags alone.
+
   The directed test sends a 6-flit packet on link 3 and asserts a core reset before its response. The testbench checks exactly one errored response on link 3.
 
 A finished packet starts a tail drop after a link reset
   A link reset reaches the core side after the core has started a packet whose 4th flit has no last flag. The core finishes the packet at its 4th flit and, following the length error rule, waits to drop flits up to the next last flag. The link layer was reset and starts with a header, which is dropped as a tail, and the link side never gets its ready from the core side, so the link receives no credits. Only a core reset recovers.
 
   The decision is that a packet finished after a link reset that ends at its 4th flit without a last flag is not followed by a tail drop.
+
+  The RTL already followed this, because the tail drop is kept by the link side, which the link reset clears.
 
   The directed test sends 4 flits without a last flag on link 0 and asserts rst_link_n once the header has appeared on the vault port. The testbench checks that the vault receives 4 flits with req_last on the 4th, that link 0 receives 16 credits after the reset, and that a 1-flit packet sent with them reaches its vault.
 
@@ -236,7 +246,7 @@ link_reset [begin or end]         rst_link_n asserted, released, or both
 reg_reset                         rst_reg_n pulse
 ================================= =======================================================
 
-Its unit tests cover decode with map shifts, tag order, tag limits including a lowered limit and a limit of 0, length errors, parity errors, unexpected responses, 5-flit responses, saturating counters, core resets with errored responses, partly sent responses and open packets, link resets with discarded responses, register resets, and the trace reader. The tests were seen to fail against versions of the model without the tag limit, the tail drop after a core reset, the partial-response completion, the link reset discard or the 4-flit response limit.
+Its unit tests cover decode with map shifts, tag order, tag limits including a lowered limit and a limit of 0, length errors, parity errors, unexpected responses, 5-flit responses, saturating counters, core resets with errored responses, partly sent responses and open packets, link resets with discarded responses, register resets, the trace reader, and the rules of the five reset counterexamples that the reference model can show (all but the credit hold, since it has no credits). The tests were seen to fail against versions of the model without the tag limit, the tail drop after a core reset, the partial-response completion, the link reset discard or the 4-flit response limit, and against versions without a flush at a second core reset, with a drop after a flush that ends at the 4th flit, without the drop after a length cut, or with a drop that outlasts a link reset.
 
 Running the models
 ------------------

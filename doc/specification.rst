@@ -24,6 +24,7 @@ Link slot                   sbs_link              4       ingress, egress and re
 Link ingress                sbs_link_ingress      4       input register, credit return, 16-entry FIFO, packet check, decode, parity check
 Link egress                 sbs_link_egress       4       8-entry FIFO, response credit counter, errored responses after a core reset
 Dual-clock FIFO             sbs_cdc_fifo          8       Gray pointers, storage in flops of the writer's clock
+Flush handshake             sbs_flush_handshake   8       link side flush after a core reset and ready level, one per link FIFO
 Reorder                     sbs_reorder           4       tag pool with limit, reorder buffer of two 128x64 macros, in-order read-out
 Enqueue                     sbs_enqueue           1       input buffers, arbitration, vault lock, next-tail allocation
 Bank                        sbs_bank              8       flit SRAM, pointer SRAM, free-slot bitmap, free-slot prefetch queue
@@ -75,7 +76,7 @@ Next-tail rule. The next tail of a vault is never in the bank that the vault wri
 
 Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when no allowed bank has a free slot ready.
 
-Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list and a staging credit, and never a vault picked in the previous cycle. Each bank arbitrates among the vaults whose head it holds. Its priority starts at the first deep vault (a list of DEEP_FLITS = 8 flits or more, registered one cycle behind the count), in rotation order, and otherwise follows a rotation. Deep lists are served first because a request at the back of a deep list otherwise holds its link's reorder head and stops the link's responses (see Run records, workload). The priority masks are registered, so the pick path gains no gate.
+Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list and a staging credit, and never a vault picked in the previous cycle. Each bank arbitrates among the vaults whose head it holds. Its priority starts at the first deep vault (a list of DEEP_FLITS = 8 flits or more, registered one cycle behind the count), in rotation order, and otherwise at the start of the rotation. The rotation is a round robin over the vaults whose start moves to the vault after the last one picked, in rotation order. It is computed from the registered picks, so a pick moves the start of the picks three cycles later. Deep lists are served first because a request at the back of a deep list otherwise holds its link's reorder head and stops the link's responses (see Run records, workload). The priority masks are registered, so the pick path gains no gate.
 
 Staging credits. A vault has STAGING_ENTRIES + 1 credits, one per staging entry and one for the port register. A credit is taken at the pick and returned in the cycle after the vault takes the flit. A vault without a credit may still be picked when it dequeued six cycles earlier, because its oldest flit is then due to leave the port. If the credit has not come back by the pick cycle, the pick is cancelled in cycle 4: head, count, credits and the slot stay as they were and the lane is dropped in cycle 5. This keeps the two-cycle data-flit cadence with two staging entries.
 
@@ -136,9 +137,9 @@ Every flop uses a synchronous reset, because ASAP7 scan flops have none. Each as
 
 Minimum lengths. rst_core_n must clear the core pipeline (2 clk_core edges of synchronizer, then one edge), be seen by each link side through a synchronizer of the synchronized core reset into clk_link (3 clk_link edges), let the link sides flush, and have the flushed pointers cross back (3 clk_core edges): about 2 x 0.678 + 3 x 1.0 + 3 x 0.678 = 6.4 ns. The minimum of 20 ns gives three times that. rst_link_n needs its own synchronizer (2 clk_link edges) and the view of the core sides (3 clk_core edges), about 4 ns, and has the same minimum of 20 ns. rst_reg_n needs the clk_reg synchronizer (2 edges, 20 ns) and the core-side copy (2 clk_core edges), so its minimum is 60 ns, three clk_reg cycles beyond the synchronizer. The core sides wait for the link sides' ready levels after any reset, so a reset longer than the minimum only delays the restart.
 
-Core reset alone. The link sides of the FIFOs are not reset. Each link side sees the core reset through the synchronizer above, and ingress and egress of a link act in the same clk_link cycle. The ingress side moves its write pointer back to the state that the core side resets to and decides whether an open packet's tail must be dropped. The egress side moves its read pointer back likewise, takes the count of accepted, unanswered requests as the number of errored responses to send, and completes a partly sent response. While the core is in reset each core side holds its pointer at reset and ignores its synchronized view of the other side, so it never sees a stale pointer after the reset ends. Credits restart once the link side sees the core out of reset.
+Core reset alone. The link sides of the FIFOs are not reset. Each link side sees the core reset through the synchronizer above, and ingress and egress of a link act in the same clk_link cycle. The flush is taken in the first clk_link cycle in which the synchronized core reset is seen, and it is armed again as soon as the core is seen out of reset, so every core reset that the link side sees flushes once. The link side's ready level falls with the flush and rises two cycles after the link side sees both the core out of reset and the core side's ready level, and the core side starts only when it sees this ready level. The ingress side moves its write pointer back to the state that the core side resets to and, if a packet is open, drops its flits up to the next last flag. The egress side moves its read pointer back likewise, takes the count of accepted, unanswered requests as the number of errored responses to send, and completes a partly sent response. While the core is in reset each core side holds its pointer at reset and ignores its synchronized view of the other side, so it never sees a stale pointer after the reset ends. Credits restart once the link side sees the core out of reset and the egress owes no errored flit. The count of accepted, unanswered requests is therefore at most 16 + 32 + 8 + 16 = 72 per link (ingress entries, tags, egress entries and credits held at the flush), which fits its 7-bit counter.
 
-Link reset alone. The core sides see the link reset through a synchronizer. The ingress core side finishes a packet that it has started from the FIFO storage, which the link reset does not clear, then holds its read pointer at reset until it sees the link side ready. The egress core side flushes its FIFO and discards the responses of every request outstanding at that moment as the reorder buffer reads them out, so every tag comes free.
+Link reset alone. The core sides see the link reset through a synchronizer. The ingress core side finishes a packet that it has started from the FIFO storage, which the link reset does not clear, then holds its read pointer at reset until it sees the link side ready. The tail drop after a packet cut at its 4th flit is kept by the link side, which the link reset clears, so a packet finished in this way is not followed by one. The egress core side flushes its FIFO and discards the responses of every request outstanding at that moment as the reorder buffer reads them out, so every tag comes free.
 
 Register reset alone. The register contents return to their reset values in the clk_core cycle in which the synchronized reset arrives. The handshake in clk_reg is cleared and reg_ack is 0.
 

@@ -291,6 +291,36 @@ class CoreReset(unittest.TestCase):
         model.vault_response(0, 0, 0, True)
         self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 1)
 
+    def test_each_core_reset_flushes(self):
+        model = SbsModel()
+        model.core_reset_begin()
+        send_packet(model, 0, 0x80, 2)
+        model.core_reset_end()
+        model.core_reset()
+        send_packet(model, 0, 0x100, 1)
+        self.assertEqual([(r.vault, r.tag, len(r.flits)) for r in model.requests], [(1, 0, 2), (2, 0, 1)])
+        self.assertEqual([(f.last, f.error) for f in model.responses[0]], [(True, True)])
+
+    def test_flush_drops_tail_past_fourth_flit(self):
+        model = SbsModel()
+        flits = [header_flit(0x80)] + [0xD000 + k for k in range(1, 6)]
+        for data in flits[:2]:
+            model.link_flit(2, data, request_side(data, False))
+        model.core_reset()
+        for index, data in enumerate(flits[2:], 2):
+            model.link_flit(2, data, request_side(data, index == 5))
+        send_packet(model, 2, 0x100, 1)
+        self.assertEqual([(r.vault, len(r.flits)) for r in model.requests], [(2, 1)])
+        respond(model, model.requests[0])
+        self.assertEqual([f.error for f in model.responses[2]], [True, False])
+
+    def test_long_packet_answered_once_after_core_reset(self):
+        model = SbsModel()
+        send_packet(model, 3, 0x80, 6)
+        model.core_reset()
+        self.assertEqual([(f.last, f.error) for f in model.responses[3]], [(True, True)])
+        self.assertEqual(model.links[3].unanswered, 0)
+
     def test_vault_response_during_reset_rejected(self):
         model = SbsModel()
         model.core_reset_begin()
@@ -334,6 +364,17 @@ class LinkReset(unittest.TestCase):
         self.assertEqual(model.requests, [])
         send_packet(model, 1, 0x80, 1)
         self.assertEqual(len(model.requests), 1)
+
+    def test_cut_packet_not_followed_by_tail_drop(self):
+        model = SbsModel()
+        send_packet(model, 0, 0x80, 4, last=False)
+        model.link_reset()
+        send_packet(model, 0, 0x100, 1)
+        old, new = model.requests
+        self.assertEqual([(r.vault, len(r.flits)) for r in (old, new)], [(1, 4), (2, 1)])
+        respond(model, old)
+        respond(model, new)
+        self.assertEqual([f.data for f in model.responses[0]], [0xA00])
 
     def test_no_flits_during_link_reset(self):
         model = SbsModel()

@@ -56,6 +56,16 @@ module sbs_dequeue_scheduler
     return result;
   endfunction
 
+  // every bit above the highest set bit
+  function automatic logic [VAULTS-1:0] above_highest(input logic [VAULTS-1:0] value);
+    logic [VAULTS-1:0] at_or_below;
+    at_or_below = value;
+    for (int shift = 1; shift < VAULTS; shift = shift * 2) begin
+      at_or_below = at_or_below | (at_or_below >> shift);
+    end
+    return ~at_or_below;
+  endfunction
+
   // four or more of eight, as two thermometers of four
   function automatic logic lanes_full(input logic [BANKS-1:0] ahead);
     logic [1:0][DEQUEUE_LANES:0] at_least;
@@ -84,6 +94,7 @@ module sbs_dequeue_scheduler
   logic [3:0][VAULTS-1:0]                       dequeue_history;
   logic [VAULTS-1:0]                            vault_first;
   logic [VAULTS-1:0]                            vault_first_next;
+  logic [VAULTS-1:0]                            picked_ahead;
   logic [BANKS-1:0][VAULTS-1:0]                 bank_first;
   logic [BANKS-1:0][VAULTS-1:0]                 bank_first_next;
   logic [BANKS-1:0][VAULTS-1:0]                 urgent;
@@ -173,7 +184,21 @@ module sbs_dequeue_scheduler
   end
 
   assign bank_pointer_next = bank_pointer + 1'b1;
-  assign vault_first_next = vault_first[VAULTS-1] ? '1 : vault_first << 1;
+
+  // Round robin over the vaults. The start moves to the vault after the last one picked in rotation order,
+  // taken from the registered picks to keep it off the pick path. A start mask of zero (vault 15 picked last)
+  // gives the same grants as all ones.
+  assign picked_ahead = picked & vault_first;
+
+  always_comb begin
+    if (picked_ahead != '0) begin
+      vault_first_next = above_highest(picked_ahead);
+    end else if (picked != '0) begin
+      vault_first_next = above_highest(picked);
+    end else begin
+      vault_first_next = vault_first;
+    end
+  end
 
   // Deep queues go first in their head's bank. The priority is set a cycle ahead from registered state, so
   // a head that has just moved leaves a stale priority in its old bank for one cycle, which costs only order.

@@ -74,6 +74,7 @@ module sbs_link
 
   // ingress
   logic                header_written;
+  logic                errors_pending;
   logic                tag_allocate;
   logic                tag_available;
   logic [TAG_BITS-1:0] next_tag;
@@ -88,6 +89,7 @@ module sbs_link
     .core_up       (core_up),
     .link_up       (link_up),
     .link_lost     (link_lost),
+    .errors_pending(errors_pending),
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
     .rx_side       (rx_side),
@@ -159,6 +161,7 @@ module sbs_link
     .read_error    (read_error),
     .running       (egress_running),
     .header_written(header_written),
+    .errors_pending(errors_pending),
     .tx_valid      (tx_valid),
     .tx_data       (tx_data),
     .tx_side       (tx_side),

@@ -23,6 +23,7 @@ module sbs_link_egress
 
   // link side
   input  logic                          header_written,
+  output logic                          errors_pending,
   output logic                          tx_valid,
   output logic [FLIT_BITS-1:0]          tx_data,
   output logic [SIDE_BITS-1:0]          tx_side,
@@ -113,27 +114,17 @@ module sbs_link_egress
   assign pick_ready = room && core_running;
 
   // link side: flush on a core reset
-  logic flushed;
-  logic link_ready_early;
-  logic link_ready;
   logic link_running;
 
-  assign read_flush = !core_up && !flushed;
-
-  always_ff @(posedge clk_link) begin
-    if (!link_rst_n) begin
-      flushed <= 1'b0;
-      link_ready_early <= 1'b0;
-      link_ready <= 1'b0;
-    end else begin
-      flushed <= !core_up;
-      link_ready_early <= core_up && read_peer_ready;
-      link_ready <= core_up && read_peer_ready && link_ready_early;
-    end
-  end
-
-  assign read_ready = link_ready;
-  assign link_running = link_ready && core_up && read_peer_ready;
+  sbs_flush_handshake u_flush (
+    .clk       (clk_link),
+    .rst_n     (link_rst_n),
+    .core_up   (core_up),
+    .peer_ready(read_peer_ready),
+    .flush     (read_flush),
+    .ready     (read_ready),
+    .running   (link_running)
+  );
 
   // link side: credits
   logic [1:0]                    tx_credit_delay;
@@ -175,6 +166,7 @@ module sbs_link_egress
   assign send_flit = send && !close_pending && errors_owed == '0;
   assign sent_last = send_close || send_error || (send_flit && head_last);
   assign read_enable = send_flit;
+  assign errors_pending = close_pending || errors_owed != '0;
 
   always_ff @(posedge clk_link) begin
     if (!link_rst_n) begin

@@ -11,6 +11,7 @@ module sbs_link_ingress
   input  logic                     core_up,
   input  logic                     link_up,
   input  logic                     link_lost,
+  input  logic                     errors_pending,
 
   // link side
   input  logic                     rx_valid,
@@ -116,42 +117,30 @@ module sbs_link_ingress
   end
 
   // link side: flush on a core reset
-  logic flushed;
-  logic link_ready_early;
-  logic link_ready;
   logic link_running;
 
-  assign write_flush = !core_up && !flushed;
-
-  always_ff @(posedge clk_link) begin
-    if (!link_rst_n) begin
-      flushed <= 1'b0;
-      link_ready_early <= 1'b0;
-      link_ready <= 1'b0;
-    end else begin
-      flushed <= !core_up;
-      link_ready_early <= core_up && write_peer_ready;
-      link_ready <= core_up && write_peer_ready && link_ready_early;
-    end
-  end
-
-  assign write_ready = link_ready;
-  assign link_running = link_ready && core_up && write_peer_ready;
+  sbs_flush_handshake u_flush (
+    .clk       (clk_link),
+    .rst_n     (link_rst_n),
+    .core_up   (core_up),
+    .peer_ready(write_peer_ready),
+    .flush     (write_flush),
+    .ready     (write_ready),
+    .running   (link_running)
+  );
 
   // link side: packet framing
   logic [1:0]                   flit_index;
   logic                         drop_to_last;
-  logic                         drop_to_end;
-  logic                         drop_to_end_now;
   logic                         drop;
   logic                         packet_end;
   logic                         cut_at_four;
   logic [FIFO_POINTER_BITS-1:0] used;
   logic                         full;
 
-  // a flush cuts a packet that is open. its remaining flits are dropped up to its last flag or its 4th flit.
-  assign drop_to_end_now = drop_to_end || (write_flush && !drop_to_last && flit_index != 2'd0);
-  assign drop = drop_to_last || drop_to_end_now;
+  // a flush cuts a packet that is open. its remaining flits are dropped up to its last flag, however many
+  // there are, so that the link side counts requests by last flags alone.
+  assign drop = drop_to_last || (write_flush && flit_index != 2'd0);
   assign packet_end = rx_last_q || flit_index == 2'd3;
   assign cut_at_four = !rx_last_q && flit_index == 2'd3;
 
@@ -167,19 +156,12 @@ module sbs_link_ingress
     if (!link_rst_n) begin
       flit_index <= 2'd0;
       drop_to_last <= 1'b0;
-      drop_to_end <= 1'b0;
-    end else if (rx_valid_q && drop_to_last) begin
-      if (rx_last_q) begin
-        drop_to_last <= 1'b0;
-      end
-    end else if (rx_valid_q && drop_to_end_now) begin
-      drop_to_end <= !packet_end;
-      flit_index <= packet_end ? 2'd0 : flit_index + 2'd1;
+    end else if (drop) begin
+      flit_index <= 2'd0;
+      drop_to_last <= !(rx_valid_q && rx_last_q);
     end else if (write_enable) begin
       drop_to_last <= cut_at_four;
       flit_index <= packet_end ? 2'd0 : flit_index + 2'd1;
-    end else begin
-      drop_to_end <= drop_to_end_now;
     end
   end
 
@@ -206,8 +188,10 @@ module sbs_link_ingress
   logic                         credit_issue;
   logic [FIFO_POINTER_BITS:0]   committed;
 
+  // No credit is given while the egress owes errored responses for a core reset. Otherwise a link layer
+  // that holds back its response credits could add requests at every core reset without bound.
   assign committed = {1'b0, used} + {1'b0, credits_held};
-  assign credit_issue = link_running && committed < (FIFO_POINTER_BITS + 1)'(INGRESS_DEPTH);
+  assign credit_issue = link_running && !errors_pending && committed < (FIFO_POINTER_BITS + 1)'(INGRESS_DEPTH);
 
   always_ff @(posedge clk_link) begin
     if (!link_rst_n) begin
