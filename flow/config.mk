@@ -56,6 +56,9 @@ export SCAN_ASYNC_PORTS = rst_core_n rst_link_n rst_reg_n
 export PLACE_DENSITY = 0.66
 # port buffers are LVT, so that they add nothing to the SLVT share
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+# setup repair after detailed placement, in ps
+export POST_DETAIL_PLACE_TCL = $(SBS_HOME)/flow/place_repair.tcl
+export PLACE_SETUP_MARGIN = 10
 
 # parasitics
 export LAYER_PARASITICS_FILE = $(SBS_HOME)/flow/parasitics.tcl
@@ -63,6 +66,8 @@ export LAYER_PARASITICS_FILE = $(SBS_HOME)/flow/parasitics.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# clock nets on M5 to M7, whose resistance is a third to a half of the platform's clock wire estimate
+export MIN_CLK_ROUTING_LAYER = M5
 export POWER_LAYERS = M8 M9
 
 # clock tree
@@ -88,6 +93,7 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Hold is repaired with the offsets in place. A margin of 2 ps took the hold buffers over their limit of 7% of
 # the cell area, so there is none.
 export HOLD_SLACK_MARGIN = 0
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
 
 # global route

@@ -1,6 +1,3 @@
-# clock wires are routed on M5 and above, so they are estimated by M5 rather than the platform's average
-set_wire_rc -clock -layer M5
-
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well before the registers. The pins are
 # hung on the register tree after it is built, each at its scheduled offset.

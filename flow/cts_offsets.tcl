@@ -218,6 +218,9 @@ repair_timing_helper -setup -skip_placing_again
 detailed_placement
 estimate_parasitics -placement
 rehang_sram_pins $clock_offsets
+# The platform bars the kit's hold cells (HB*) with its pattern for weak cells. They give more delay for their
+# area than any buffer, so hold repair may use them.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing_helper -hold -skip_placing_again
 detailed_placement
 estimate_parasitics -placement

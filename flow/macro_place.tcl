@@ -81,14 +81,21 @@ foreach {x lower upper} $stacks {
     incr bank
 }
 
-# reorder SRAMs in the west strip, a mirrored pair in the middle of each link slot, link 0 to the north
+# reorder SRAMs in the west strip, a pair in the middle of each link slot, link 0 to the north
+# Both face east, so the channel between them carries the outer one's pins alone. The placer keeps cells out
+# of the channel, because cells there left the router more nets than tracks.
 lassign $reorder_size reorder_width reorder_height
 set slot_height [expr {($core_top - $core_bottom) / $::env(LINK_SLOTS)}]
 for {set link 0} {$link < $::env(LINK_SLOTS)} {incr link} {
     set y [expr {$core_top - ($link + 0.5) * $slot_height - $reorder_height / 2}]
     place_macro -macro_name $reorder($link,low) -location [list $core_left $y] -orientation MY
     set x [expr {$core_left + $reorder_width + $channel}]
-    place_macro -macro_name $reorder($link,high) -location [list $x $y] -orientation R0
+    place_macro -macro_name $reorder($link,high) -location [list $x $y] -orientation MY
+    set outer [[$block findInst $reorder($link,low)] getBBox]
+    set inner [[$block findInst $reorder($link,high)] getBBox]
+    # soft, because the row-end cells next to the macros stand inside it
+    set channel_blockage [odb::dbBlockage_create $block [$outer xMax] [$outer yMin] [$inner xMin] [$outer yMax]]
+    $channel_blockage setSoft
 }
 
 foreach inst [$block getInsts] {

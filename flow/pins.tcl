@@ -12,8 +12,9 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_height [expr {$core_top - $core_bottom}]
 set pitch $::env(PIN_PITCH_TRACKS)
 
-# Deals the ports to the layers in turn, at the pin pitch in tracks. On the west and east edges the group is
-# centred on its span and runs from the top down; on the north edge it runs east from the low end.
+# Deals the ports to the layers in turn. On the west and east edges each layer's pins are spread evenly over
+# the whole span from the top down, at no less than the pin pitch in tracks, because pins packed at the least
+# pitch left more nets than tracks beside them. On the north edge they run east from the low end at the pitch.
 proc place_group {ports layers side low high} {
     global block tech dbu pitch die_width die_height
     set count [llength $ports]
@@ -37,25 +38,28 @@ proc place_group {ports layers side low high} {
                 lappend inside $position
             }
         }
-        set needed [expr {([llength $layer_ports] - 1) * $pitch + 1}]
+        set needed [expr {[llength $layer_ports] * $pitch}]
         if {$needed > [llength $inside]} {
             error "[llength $layer_ports] pins do not fit on $layer between $low and $high um"
         }
-        if {$side eq "north"} {
-            set index 0
-        } else {
+        # each pin at the middle of an equal share of the span, so that neighbouring groups never meet
+        set step $pitch
+        set first 0
+        if {$side ne "north"} {
             set inside [lreverse $inside]
-            set index [expr {([llength $inside] - $needed) / 2}]
+            set step [expr {[llength $inside] / double([llength $layer_ports])}]
+            set first [expr {$step / 2}]
         }
+        set number 0
         foreach port $layer_ports {
-            set position [lindex $inside $index]
+            set position [lindex $inside [expr {int($first + $number * $step)}]]
             switch $side {
                 west { set location [list 0 $position] }
                 east { set location [list $die_width $position] }
                 north { set location [list $position $die_height] }
             }
             place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-            incr index $pitch
+            incr number
         }
     }
 }
