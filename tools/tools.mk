@@ -37,7 +37,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb flow/config.mk flow
 		$(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null &&) true
 
 # placement, scan chains, repair and legalization
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place_repair.tcl
 	$(ORFS) do-place
 	$(foreach stage,$(PLACE_STAGES),ODB_FILE=$(ORFS_RESULTS)/$(stage).odb DEF_FILE=$(ORFS_RESULTS)/$(stage).def \
 		$(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null &&) true
