@@ -38,3 +38,23 @@ enqueue                     -3.8          12.9
 =========================== ============= ==========
 
 What is open. The target of -34 ps is not met. The worst slack moves by 50 to 100 ps between netlists that differ little, and the final run's worst paths lie in link 1's ingress FIFO, which these changes did not touch: the placer spreads the logic of one unit over 150 to 340 um between endpoints 5 to 30 um apart. The port registers of the vault ports are also placed away from their pins (vault*_rsp_ready, vault*_req_data, up to -31 ps). Both are placement matters (bounds for the port registers at the east edge, grouping of each link's FIFO logic); a first attempt with regions for whole staging and crossbar units made timing worse (-205 and -215 ps) and was removed. No second placement of one netlist was run to measure the spread alone.
+
+Second placement
+----------------
+
+Run: ``make synth floorplan place placed-timing FLOW_BUILD=build/flow_r2 FLOW_THREADS=4`` on the RTL of commit 61b987f with the flow of commits b6e9ee0 and fd23ffe (about 2 minutes, synthesis included).
+
+Three changes went in together. The vault pins of each slot are spread over the whole slot instead of a centred group at 2 tracks, both reorder macros of a pair face east so that the channel between them serves one macro, and that channel is kept free of cells with a soft blockage from the floorplan on. A setup repair then runs on the legal placement (``repair_timing -setup`` with a margin of 10 ps, and legalization again), because timing-driven placement alone leaves a few units spread far beyond their endpoints. The repair is ahead of the clock tree, with ideal clocks, so it cannot touch the scheduled offsets.
+
+=================================== ============= ============= ===========
+Figure                              r17 (before)  Before repair After repair
+=================================== ============= ============= ===========
+clk_core worst slack                -67.2 ps      -8.7 ps       +28.5 ps
+clk_core failing endpoints          73            3             0
+clk_link worst slack                +102.3 ps     n/a           +124.1 ps
+cells (taps included)               139,383       n/a           139,200
+SLVT share                          6.2%          n/a           6.3%
+=================================== ============= ============= ===========
+
+The repair removed 153 buffers, inserted 378 and resized 17 cells. Loops after the repair: pointer chase +42.8 and +55.5 ps, slot allocation +148.1 ps, reorder valid +61.4 ps, enqueue +28.8 ps. The earlier RTL (commit f7426f4) placed on the same flow at +21.4 ps, with -75.3 ps before the repair, so the floorplan change and the repair each carry part of the gain. As before, only one placement of each netlist was run, so the spread between near-identical netlists is not measured.
+

@@ -5,9 +5,10 @@ patience = 3
 [vars]
 build = "build/flow"
 
+# the sign-off tools read an older database schema than the layout tool writes, so the layout goes as DEF
 [files]
 synth = "$build/orfs/results/asap7/sbs/base/1_2_yosys.v"
-odb = "$build/orfs/results/asap7/sbs/base/6_final.odb"
+def = "$build/orfs/results/asap7/sbs/base/6_final.def"
 gds = "$build/orfs/results/asap7/sbs/base/6_final.gds"
 
 [[macro]]
