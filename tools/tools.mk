@@ -10,7 +10,8 @@ ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/sbs/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
 	SBS_HOME=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=1
+	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=1 \
+	LAYOUT_COMMANDS_TCL=$(CURDIR)/tools/layout_commands.tcl
 
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -43,7 +44,7 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tc
 		$(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null &&) true
 
 # placed timing at the slow corner
-$(FLOW_REPORTS)/placed_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report_placed.tcl
+$(FLOW_REPORTS)/placed_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report_placed.tcl tools/layout_commands.tcl
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
 		RUN_LOG_NAME_STEM=placed_timing > $(FLOW_REPORTS)/placed_timing.log 2>&1 \
@@ -60,7 +61,7 @@ $(FLOW_REPORTS)/placed_sram_paths.txt: $(ORFS_RESULTS)/3_place.odb flow/report_s
 
 # clock tree, scheduled offsets and timing repair, both corners
 $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_detach.tcl flow/cts_offsets.tcl \
-		flow/clock_tree.tcl flow/offsets.tcl
+		flow/clock_tree.tcl flow/offsets.tcl tools/layout_commands.tcl
 	$(ORFS) BOTH_CORNERS=1 do-cts
 	ODB_FILE=$@ DEF_FILE=$(ORFS_RESULTS)/4_cts.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 

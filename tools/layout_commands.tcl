@@ -1,0 +1,17 @@
+# the layout tool's own commands, which the flow's scripts call only through these procedures
+
+# trial edits
+# The clock-tree stage tries several taps for each SRAM clock pin and keeps the best, so each try is taken
+# back, wires and timing graph included.
+proc trial_begin {} {
+    begin_trial
+}
+
+proc trial_undo {} {
+    end_trial -undo
+}
+
+# failing endpoints by register, with the share of logic, wire and skew in each, as a table
+proc report_failing_table {file count} {
+    report_failing_paths -format tsv -max_count $count -file $file
+}
