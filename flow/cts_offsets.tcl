@@ -1,5 +1,6 @@
 source $::env(SBS_HOME)/flow/clock_tree.tcl
 source $::env(OFFSETS_TCL)
+source $::env(LAYOUT_COMMANDS_TCL)
 estimate_parasitics -placement
 
 # clk_link and clk_reg matched to clk_core
@@ -131,13 +132,13 @@ proc hang_sram_pin {pin input targets} {
         }]]
         lassign [lindex $ranked 0] score predicted net cell
         dict set tried $net/$cell 1
-        begin_trial
+        trial_begin
         [$block findITerm $pin] connect [$block findNet $net]
         insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
             -buffer_name sram_tap_$serial -net_name sram_tap_$serial
         estimate_parasitics -placement
         set misses [offset_misses $input $targets]
-        end_trial -undo
+        trial_undo
         lappend errors [expr {[lindex $misses 0] + $target - $predicted}]
         if {$best eq "" || [worst $misses] < [worst [lindex $best 0]]} {
             set best [list $misses $net $cell]

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LAYOUT_COMMANDS_TCL)
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 set out $::env(FLOW_REPORTS)
@@ -101,7 +102,7 @@ foreach {name from_pattern from_pins to_pattern to_pins} $named_loops {
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 close $loops
-report_failing_paths -format tsv -max_count 200 -file $out/placed_failing.tsv
+report_failing_table $out/placed_failing.tsv 200
 if {$missing} {
     error "$missing named loops have no timed path"
 }
