@@ -190,9 +190,9 @@ east strip        16 vault slots, vault 0 to the north, each with its staging qu
                   muxes run along it
 ================= =========================================================================================================
 
-Macro pins are on one long edge on M4, so macros face their logic and are placed in mirrored pairs around shared pin channels, with room for about five hold buffers per input pin. Each macro keeps a halo of 2 um.
+Macro pins are on one long edge on M4, so macros face their logic and are placed in mirrored pairs around shared pin channels, with room for about five hold buffers per input pin. Each macro keeps a halo of 2 um. The reorder pair of a link is the exception: both macros face east, so the 10 um channel between them carries the pins of the outer macro alone, and a soft blockage keeps cells out of it.
 
-Pins. The east edge carries 16 x 276 = 4,416 signal pins, the west edge 4 x 276 = 1,104 and the north edge about 150. A vault slot is one sixteenth of the core height (about 20 um). At a pitch of 2 tracks on M4 and M6 it offers about 340 positions against 276 pins. Link pins stand in their link's slot, the register port at the north-west corner, clk_core and clk_link in the middle of the west edge.
+Pins. The east edge carries 16 x 276 = 4,416 signal pins, the west edge 4 x 276 = 1,104 and the north edge about 150. A vault slot is one sixteenth of the core height (about 22.5 um), which holds about 470 tracks on M4 and 350 on M6. The slot's pins are dealt to M4 and M6 in turn and spread evenly over the whole slot, about 3.4 tracks apart on M4 and 2.5 on M6, because a centred group at the least pitch of 2 tracks left more nets than tracks beside it. Link pins stand in their link's slot, the register port at the north-west corner, and clk_core, clk_link and clk_shift in the middle of the west edge. The root muxes of all three functional clocks stand beside clk_shift, so that in mode shift every tree starts from the same point, as it does in function.
 
 Power. Rails on M1 and M2, straps on M5 and M6 (macro grids on M5 over the SRAMs' M4 pins), M7 straps where vias need them, and wide M8 and M9 straps. Signal routing ends on M7. For static IR analysis each macro counts at its specification figure, active every cycle (256x128 3.0 mW, 256x32 1.2 mW, 128x64 1.5 mW, 45.6 mW in all), and the logic adds about 40 mW. Supplies enter from the parent's bumps, modelled as source points on the M9 straps at a 40 um pitch for each net. The static drop limit is 3% on VDD and on VSS.
 

@@ -365,8 +365,8 @@ def check_pins(report, settings, placed, layers, core):
         (r"^link(\d+)_", "west", links),
         (r"^vault(\d+)_", "east", vaults),
         (r"^reg_", "north", None),
-        (r"^clk_(core|link)$", "west", "middle"),
-        (r"^clk_(reg|shift)$", "north", None),
+        (r"^clk_(core|link|shift)$", "west", "middle"),
+        (r"^clk_reg$", "north", None),
         (r"^(rst_\w+|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$", "north", None),
     ]
     by_layer = {}

@@ -16,17 +16,19 @@ if {[llength $::sram_clock_pins] != 32} {
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# root muxes beside their ports
+# root muxes beside the clock pins at the middle of the west edge
 # Placement left the muxes over 150 um from the clock pins, and the tree would buffer that wire before the
-# root. The muxes and clock gates take SLVT to keep the insertion delay under 380 ps at SS.
+# root. The clk_reg mux stands beside clk_shift too, rather than beside its own pin at the north corner, so
+# that in mode shift clk_shift reaches the three roots together. The muxes and clock gates take SLVT to keep
+# the insertion delay under 380 ps at SS.
 source $::env(SBS_HOME)/flow/clock_tree.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-foreach port {clk_core clk_link clk_reg} {
+foreach {port beside} {clk_core clk_core clk_link clk_link clk_reg clk_shift} {
     set mux [$block findInst [get_full_name [clock_root_mux $port]]]
-    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin [[lindex [[$block findBTerm $beside] getBPins] 0] getBBox]
     set x [expr {min(max([$pin xMin], [$die xMin] + 2 * $dbu), [$die xMax] - 3 * $dbu)}]
     set y [expr {min(max([$pin yMin], [$die yMin] + 2 * $dbu), [$die yMax] - 3 * $dbu)}]
     $mux setLocation $x $y

@@ -104,13 +104,15 @@ for {set vault 0} {$vault < $::env(VAULT_SLOTS)} {incr vault} {
     place_group [ports_matching "^vault${vault}_"] $::env(PIN_LAYERS_VERTICAL_EDGE) east [expr {$top - $slot_height}] $top
 }
 
-# functional clocks at the middle of the west edge, between links 1 and 2
+# clk_core, clk_link and the scan clock at the middle of the west edge, between links 1 and 2
+# In mode shift clk_shift feeds all three root muxes, which stand here, so the trees keep the insertion and the
+# matching that they have in function.
 set middle [expr {$core_bottom + $core_height / 2}]
-place_group [ports_matching {^clk_(core|link)$}] $::env(PIN_LAYERS_VERTICAL_EDGE) west \
+place_group [ports_matching {^clk_(core|link|shift)$}] $::env(PIN_LAYERS_VERTICAL_EDGE) west \
     [expr {$middle - 2}] [expr {$middle + 2}]
 
-# north edge from the west corner, clk_reg and clk_shift first
-set north_ports [concat [ports_matching {^clk_(reg|shift)$}] [ports_matching {^reg_}] [ports_matching {^rst_}] \
+# north edge from the west corner, clk_reg first
+set north_ports [concat [ports_matching {^clk_reg$}] [ports_matching {^reg_}] [ports_matching {^rst_}] \
     [ports_matching {^(test_mode|scan_en)$}] [ports_matching {^scan_(in|out)\[}]]
 place_group $north_ports $::env(PIN_LAYERS_HORIZONTAL_EDGE) north $core_left $::env(WEST_STRIP_WIDTH)
 
