@@ -4,6 +4,7 @@ SIGNOFF_CONFIG = signoff/sbs.toml
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include checks/checks.mk
 include tools/sim.mk
 -include model/model.mk
 include tools/equivalence.mk

@@ -1,0 +1,133 @@
+include tools/checks.mk
+
+CHECKS_REPORTS = $(FLOW_REPORTS)/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+CHECK_MODES = func shift
+CHECK_CORNERS = ss tt ff
+library_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typ,fast))
+FLOORPLAN_ODB ?= 2_floorplan.odb
+CLOCK_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_REPORTS)/clocks_$(mode)_$(corner).txt))
+FUNC_CLOCK_REPORTS = $(filter %/clocks_func_ss.txt %/clocks_func_tt.txt %/clocks_func_ff.txt,$(CLOCK_REPORTS))
+CELL_REPORTS = $(CHECKS_REPORTS)/cells_floorplan.txt $(CHECKS_REPORTS)/cells_routed.txt
+
+# targets
+UTILIZATION_START = 61.8 62
+UTILIZATION_GROWTH = 24
+CLOCK_INSERTION = 380
+CLOCK_SKEW = 60
+OFFSET_TOLERANCE = 15
+HOLD_BUFFER_SHARE = 7
+SLVT_SHARE = 28
+
+check_utilization = python3 checks/check_utilization.py --floorplan $(1) --routed $(2) \
+	--start $(UTILIZATION_START) --growth $(UTILIZATION_GROWTH)
+check_clocks = python3 checks/check_clocks.py $(1) --insertion $(CLOCK_INSERTION) \
+	--insertion-trees clk_core clk_link --skew $(CLOCK_SKEW) --trees clk_core clk_link clk_reg
+check_offsets = python3 checks/check_offsets.py --plan $(1) --tolerance $(OFFSET_TOLERANCE) --reference clk_core $(2)
+check_hold_buffers = python3 checks/check_hold_buffers.py --limit $(HOLD_BUFFER_SHARE) $(1)
+check_vt_share = python3 checks/check_vt_share.py --limit $(SLVT_SHARE) $(1)
+check_clock_slew = python3 checks/check_clock_slew.py $(foreach sdc,$(1),--sdc $(sdc)) $(2)
+
+# A session of the layout tool on one database, with its log beside the reports. The flow's run rule writes its
+# log into the flow's own folders unless they are moved. A session that fails leaves no report, which fails
+# the check that reads it.
+check_session = rm -f $(4); mkdir -p $(dir $(4))logs; \
+	timeout $(CHECK_TIMEOUT) $(ORFS) run NUM_CORES=$(CHECK_THREADS) \
+	LOG_DIR=$(abspath $(dir $(4)))/logs OBJECTS_DIR=$(abspath $(dir $(4)))/objects \
+	REPORTS_DIR=$(abspath $(dir $(4)))/objects RUN_SCRIPT=$(CURDIR)/checks/$(1) RUN_LOG_NAME_STEM=$(2) \
+	$(3) > $(dir $(4))logs/$(2).out 2>&1 || { echo "$(2): the session failed"; tail -5 $(dir $(4))logs/$(2).out; }
+
+# The reports are made afresh on every run and name no stage of the flow as a prerequisite, because a stale
+# stage would otherwise start the flow.
+.PHONY: check-reports-force
+check-reports-force:
+
+# cells of the floorplan and of the routed layout
+$(CHECKS_REPORTS)/cells_floorplan.txt: check-reports-force
+	$(call check_session,cell_report.tcl,cells_floorplan,CHECK_ODB=$(FLOORPLAN_ODB) CHECK_REPORT=$(abspath $@),$@)
+
+$(CHECKS_REPORTS)/cells_routed.txt: check-reports-force
+	$(call check_session,cell_report.tcl,cells_routed,CHECK_ODB=6_final.odb CHECK_REPORT=$(abspath $@),$@)
+
+# clock arrivals, one session a mode and corner
+$(CHECKS_REPORTS)/clocks_%.txt: check-reports-force
+	$(call check_session,clock_report.tcl,clocks_$*,CHECK_ODB=6_final.odb CHECK_REPORT=$(abspath $@) \
+		CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+		CORNERS=$(call library_corner,$(word 2,$(subst _, ,$*))) \
+		CHECK_SPEF=$(abspath $(CHECKS_REPORTS))/objects/clocks_$*.spef,$@)
+	rm -f $(CHECKS_REPORTS)/objects/clocks_$*.spef
+
+# Every check runs and writes its report before a failure fails the rule.
+judge = $(2) > $(CHECKS_REPORTS)/$(1).txt 2>&1; status=$$?; cat $(CHECKS_REPORTS)/$(1).txt; \
+	test $$status -eq 0 || { echo "the $(1) check fails"; failed=1; };
+
+.PHONY: signoff-checks signoff-checks-cases signoff handoff
+
+signoff-checks: $(CELL_REPORTS) $(CLOCK_REPORTS)
+	failed=0; \
+	$(call judge,utilization,$(call check_utilization,$(CHECKS_REPORTS)/cells_floorplan.txt,$(CHECKS_REPORTS)/cells_routed.txt)) \
+	$(call judge,clocks,$(call check_clocks,$(CLOCK_REPORTS))) \
+	$(call judge,offsets,$(call check_offsets,doc/offsets.rst,$(FUNC_CLOCK_REPORTS))) \
+	$(call judge,hold_buffers,$(call check_hold_buffers,$(CHECKS_REPORTS)/cells_routed.txt)) \
+	$(call judge,vt_share,$(call check_vt_share,$(CHECKS_REPORTS)/cells_routed.txt)) \
+	$(call judge,clock_slew,$(call check_clock_slew,constraints/sbs_func.sdc constraints/sbs_shift.sdc,$(CLOCK_REPORTS))) \
+	test $$failed -eq 0
+
+# Each check must fail on its bad case with the item named, and the offset check on a plan row it can't read.
+CHECK_CASES = tests/cases/checks
+CASES_REPORTS = $(CHECKS_REPORTS)/cases
+expect_failure = $(2) > $(CASES_REPORTS)/$(1).txt 2>&1; status=$$?; cat $(CASES_REPORTS)/$(1).txt; \
+	test $$status -eq $(3) || { echo "$(1): exit status $$status, not $(3)"; exit 1; }; \
+	for item in $(4); do grep -q "^FAIL $$item" $(CASES_REPORTS)/$(1).txt \
+		|| { echo "$(1): no failure of $$item"; exit 1; }; done;
+
+signoff-checks-cases:
+	mkdir -p $(CASES_REPORTS)
+	$(call expect_failure,utilization,$(call check_utilization,$(CHECK_CASES)/cells_floorplan_report.txt,\
+		$(CHECK_CASES)/cells_routed_report.txt),1,"starting utilization" "routed utilization")
+	$(call expect_failure,clocks,$(call check_clocks,$(CHECK_CASES)/clocks_func_ss_report.txt \
+		$(CHECK_CASES)/clocks_shift_ss_report.txt),1,"insertion clk_core func ss" \
+		"skew clk_core func ss" "parasitics shift ss" "insertion clk_core shift ss")
+	$(call expect_failure,offsets,$(call check_offsets,doc/offsets.rst,$(CHECK_CASES)/clocks_func_ss_report.txt),1,\
+		"offset pointer ss")
+	$(call expect_failure,offsets_plan,$(call check_offsets,$(CHECK_CASES)/offsets_plan_bad_row_report.txt,\
+		$(CHECK_CASES)/clocks_func_ss_report.txt),2,"input")
+	$(call expect_failure,hold_buffers,$(call check_hold_buffers,$(CHECK_CASES)/cells_routed_report.txt),1,\
+		"hold buffer area")
+	$(call expect_failure,vt_share,$(call check_vt_share,$(CHECK_CASES)/cells_routed_report.txt),1,"SLVT share")
+	$(call expect_failure,clock_slew,$(call check_clock_slew,$(CHECK_CASES)/slew_limit_sdc.txt,\
+		$(CHECK_CASES)/clocks_func_ss_report.txt),1,"clock-pin slew clk_core func ss")
+	@echo "every check fails on its bad case"
+
+# layout from the flow, then the sign-off command and the own checks
+# The sign-off command's verdict is taken from its exit status alone, and the own checks run either way. Its
+# status is kept in a file so that the command stands on a line of its own, which make -n only prints.
+signoff: $(ORFS_RESULTS)/6_final.def
+	rm -f $(FLOW_BUILD)/signoff_status.txt
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff; echo $$? > $(FLOW_BUILD)/signoff_status.txt
+	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 || echo "the sign-off command fails"; \
+	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 && test $$checks -eq 0
+
+# hand-off views of the routed layout
+HANDOFF = $(FLOW_BUILD)/handoff
+HANDOFF_SDC_DIR = $(HANDOFF)/objects/timing_model_sdc
+
+handoff:
+	mkdir -p $(HANDOFF) $(HANDOFF_SDC_DIR)/constraints
+	rm -f $(HANDOFF)/parasitics_*.txt
+	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/sbs.gds
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/sbs.v
+	cp constraints/sbs_func.sdc $(HANDOFF_SDC_DIR)/constraints/
+	sed '/^set_driving_cell/d' constraints/sbs_common.sdc > $(HANDOFF_SDC_DIR)/constraints/sbs_common.sdc
+	$(foreach corner,$(CHECK_CORNERS),$(call check_session,handoff.tcl,handoff_$(corner),HANDOFF_CORNER=$(corner) \
+		CORNERS=$(call library_corner,$(corner)) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+		HANDOFF_SDC_DIR=$(abspath $(HANDOFF_SDC_DIR)),$(HANDOFF)/parasitics_$(corner).txt);)
+	$(foreach mode,$(CHECK_MODES),$(call check_session,handoff_sdc.tcl,handoff_sdc_$(mode),HANDOFF_MODE=$(mode) \
+		CORNERS=slow HANDOFF_DIR=$(abspath $(HANDOFF)),$(HANDOFF)/sbs_$(mode).sdc);)
+	missing=0; for view in sbs.gds sbs.v sbs.lef $(foreach corner,$(CHECK_CORNERS),sbs_$(corner).lib sbs_$(corner).spef \
+			parasitics_$(corner).txt) $(foreach mode,$(CHECK_MODES),sbs_$(mode).sdc); do \
+		test -s $(HANDOFF)/$$view || { echo "$$view was not written"; missing=1; }; done; test $$missing -eq 0
+	@for corner in $(CHECK_CORNERS); do echo "parasitics at $$corner: $$(cat $(HANDOFF)/parasitics_$$corner.txt)"; done
+	@! grep -q refused $(HANDOFF)/parasitics_*.txt || { echo "the views are written, but the extraction refused the layout"; exit 1; }
