@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/sbs.toml
 include flow/flow.mk
 include checks/checks.mk
 include tools/sim.mk
+include tools/gate_sim.mk
 -include model/model.mk
 include tools/equivalence.mk
 

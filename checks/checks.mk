@@ -106,7 +106,7 @@ signoff-checks-cases:
 signoff: $(ORFS_RESULTS)/6_final.def
 	rm -f $(FLOW_BUILD)/signoff_status.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff; echo $$? > $(FLOW_BUILD)/signoff_status.txt
-	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	$(MAKE) --no-print-directory -k signoff-checks scan-sim reset-xsim; checks=$$?; \
 	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 || echo "the sign-off command fails"; \
 	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 && test $$checks -eq 0
 
