@@ -61,8 +61,12 @@ $(FLOW_REPORTS)/placed_sram_paths.txt: $(ORFS_RESULTS)/3_place.odb flow/report_s
 
 # clock tree, scheduled offsets and timing repair, both corners
 $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/config.mk flow/cts_detach.tcl flow/cts_offsets.tcl \
-		flow/clock_tree.tcl flow/offsets.tcl tools/layout_commands.tcl
+		flow/clock_tree.tcl flow/offsets.tcl tools/layout_commands.tcl flow/shift_hold.tcl
 	$(ORFS) BOTH_CORNERS=1 do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl CORNERS=fast SHIFT_SDC_FILE=$(CURDIR)/constraints/sbs_shift.sdc \
+		RUN_LOG_NAME_STEM=4_2_shift_hold > $(ORFS_LOGS)/4_2_shift_hold.out 2>&1 \
+		|| { tail -20 $(ORFS_LOGS)/4_2_shift_hold.out; exit 1; }
+	grep -E "RSZ-00(32|33|46)|^worst slack" $(ORFS_LOGS)/4_2_shift_hold.out
 	ODB_FILE=$@ DEF_FILE=$(ORFS_RESULTS)/4_cts.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 
 # clock and timing figures of a stage, one corner loaded in each session
@@ -98,11 +102,16 @@ $(FLOW_REPORTS)/grt_clocks_ss.txt: $(ORFS_RESULTS)/5_1_grt.odb flow/report_clock
 
 # detailed route and filler cells
 # The violation count is written whether or not the route closes, and a route with violations is moved aside.
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_keep.tcl
+# The hold repair on extracted parasitics runs between detailed route and fill, and routes its changes.
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_keep.tcl flow/route_eco.tcl
 	mkdir -p $(FLOW_REPORTS)
-	$(ORFS) BOTH_CORNERS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; status=$$?; \
+	$(ORFS) BOTH_CORNERS=1 do-5_2_route && \
+	$(ORFS) BOTH_CORNERS=1 run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+		> $(ORFS_LOGS)/5_2_route_eco.out 2>&1 && \
+	$(ORFS) BOTH_CORNERS=1 do-5_3_fillcell do-5_route do-5_route.sdc; status=$$?; \
 	{ grep -E "DRT-0199|DRT-9910" $(ORFS_LOGS)/5_2_route.log | tail -3; \
-		grep -A11 "^Viol/Layer" $(ORFS_LOGS)/5_2_route.log | tail -12; \
+		grep -E "^worst slack|RSZ-00(32|46)|^route eco|DRT-0199" $(ORFS_LOGS)/5_2_route_eco.out | tail -8; \
+		grep -A11 "^Viol/Layer" $(ORFS_LOGS)/5_2_route_eco.out | tail -12; \
 		echo "violations in the router's report: $$(grep -c "violation type" $(ORFS_REPORTS)/5_route_drc.rpt)"; } \
 		> $(FLOW_REPORTS)/route_drc.txt; \
 	cat $(FLOW_REPORTS)/route_drc.txt; test $$status -eq 0
