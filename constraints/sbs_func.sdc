@@ -19,8 +19,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 # mode
 # test_mode 0 makes every clock mux pass its functional clock
 set_case_analysis 0 [get_ports test_mode]
-# scan is off in this mode, so the scan flops and clock gates take their functional inputs
-set_case_analysis 0 [get_ports scan_en]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -92,6 +90,17 @@ set_false_path -hold -from [get_ports rst_*]
 # tester pins
 # the tester holds its clock still in this mode
 set_case_analysis 0 [get_ports clk_shift]
+# Scan is off in this mode, so the scan flops and clock gates take their functional inputs. The layout flow
+# alone leaves scan_en free (SCAN_EN_FREE in its settings): held at 0, the scan inputs count for nothing, and
+# repair rewired some of them to the inverted copy of their flop's output, which broke the chains.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_input_delay {*}[at_mean_arrival clk_core] -max 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+    # scan_en is static in this mode and changes only between shift and capture, so it has no setup check here
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # the tester holds the scan inputs still in this mode
 set_case_analysis 0 [get_ports scan_in*]
 set_output_delay 0 -clock clk_core [get_ports scan_out*]

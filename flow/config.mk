@@ -10,6 +10,8 @@ export FLOW_BUILD ?= $(SBS_HOME)/build/flow
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SDC_FILE = $(SBS_HOME)/constraints/sbs_func.sdc
+# the functional constraints leave scan_en free in the layout flow, so that repair keeps the scan inputs
+export SCAN_EN_FREE = 1
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/sbs_synth.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
@@ -53,6 +55,7 @@ export SCAN_MAX_LENGTH = 1200
 export SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.toml
 export SCAN_CLOCK_PORTS = clk_core clk_link clk_reg
 export SCAN_ASYNC_PORTS = rst_core_n rst_link_n rst_reg_n
+export SCAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export PLACE_DENSITY = 0.66
 # port buffers are LVT, so that they add nothing to the SLVT share
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
@@ -79,8 +82,9 @@ endif
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(SBS_HOME)/flow/cts_detach.tcl
-# SLVT tree cells, because LVT and RVT trees reach 500 ps and more at SS
-export CTS_ARGS = -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
+# SLVT tree cells, because LVT and RVT trees reach 500 ps and more at SS. A slew aim of 40 ps took the bare
+# tree's insertion at SS from 388 to 373 ps with fewer cells.
+export CTS_ARGS = -max_skew 40 -max_slew 40 -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export OFFSETS_TCL = $(SBS_HOME)/flow/offsets.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -107,6 +111,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SBS_HOME)/flow/route_prepare.tcl
 # route there. It is given up to 20 minutes, and wires may leave the tracks near the pins.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -droute_time_limit 1200 -spread_off_track -verbose 1
 export POST_DETAIL_ROUTE_TCL = $(SBS_HOME)/flow/route_keep.tcl
+# Hold is mended once more on extracted parasitics after the route. A margin of 2 ps added 4,500 hold cells
+# to one layout, against 141 for the misses alone.
+export ECO_HOLD_MARGIN = 0.5
 
 # finish
 # fakeregfile ships no GDS, and the fakerams none that the merge reads

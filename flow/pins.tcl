@@ -93,8 +93,10 @@ for {set link 0} {$link < $::env(LINK_SLOTS)} {incr link} {
     set top [expr {$core_top - $link * $slot_height}]
     set middle [expr {$top - $slot_height / 2}]
     set layers $::env(PIN_LAYERS_VERTICAL_EDGE)
-    place_group [ports_matching "^link${link}_rx_"] $layers west [expr {$middle + $reorder_span}] $top
-    place_group [ports_matching "^link${link}_tx_"] $layers west [expr {$top - $slot_height}] [expr {$middle - $reorder_span}]
+    # the slot ends are left free, since the clock pins stand at the boundary of links 1 and 2
+    place_group [ports_matching "^link${link}_rx_"] $layers west [expr {$middle + $reorder_span}] [expr {$top - 3}]
+    place_group [ports_matching "^link${link}_tx_"] $layers west [expr {$top - $slot_height + 3}] \
+        [expr {$middle - $reorder_span}]
 }
 
 # vault slots on the east edge, vault 0 to the north

@@ -107,6 +107,24 @@ foreach flop $flops {
 }
 puts "scan: [dict size $crossing_ends] flops end crossings"
 
+# A buffer at each scan port, as at every other port. The flow buffers the ports before the chains exist,
+# so the scan ports would meet a flop or a functional net directly.
+proc port_buffer {from name {to ""}} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
+    if {$to eq ""} {
+        set to [odb::dbNet_create $block ${name}_net]
+    }
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] eq "POWER" || [$iterm getSigType] eq "GROUND"} {
+            $iterm connect [$block findNet [expr {[$iterm getSigType] eq "POWER" ? "VDD" : "VSS"}]]
+        }
+    }
+    return $to
+}
+
 # chains per domain, each at most SCAN_MAX_LENGTH flops, every scan port used
 foreach flop $flops {
     dict lappend flops_of [dict get $domain_of $flop] $flop
@@ -132,6 +150,37 @@ for {set spare [expr {$scan_ports - $needed}]} {$spare > 0} {incr spare -1} {
     dict incr chain_count $longest
 }
 
+# The flops behind one clock gate are kept together along a chain, at the mean x of the group, because the
+# tree reaches a gated branch through two more levels than its neighbours. Stitched by location alone, about
+# half the chain's hops crossed between branches, and their skew took 25,000 hold cells on the scan inputs.
+proc along {entries direction} {
+    set groups {}
+    foreach entry $entries {
+        lassign $entry flop x y
+        set clock [[[$flop findITerm CLK] getNet] getName]
+        dict lappend groups $clock $entry
+    }
+    set items {}
+    dict for {clock members} $groups {
+        set driver [[[ord::get_db_block] findNet $clock] getFirstOutput]
+        set gated [expr {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]}]
+        if {$gated} {
+            set xs [lmap member $members { lindex $member 1 }]
+            lappend items [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+                [lsort -integer -$direction -index 1 $members]]
+        } else {
+            foreach member $members {
+                lappend items [list [lindex $member 1] [list $member]]
+            }
+        }
+    }
+    set ordered {}
+    foreach item [lsort -real -$direction -index 0 $items] {
+        lappend ordered {*}[lindex $item 1]
+    }
+    return $ordered
+}
+
 # Chains go by location. A domain's flops are cut into bands of equal size from north to south, and each band
 # is run east along its upper half and back west along its lower half, so that both ends lie to the west.
 set chains {}
@@ -143,8 +192,8 @@ foreach domain [lsort [dict keys $flops_of]] {
     for {set band 0} {$band < $count} {incr band} {
         set members [lrange $sorted [expr {round($band * $size)}] [expr {round(($band + 1) * $size) - 1}]]
         set half [expr {[llength $members] / 2}]
-        set upper [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
-        set lower [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+        set upper [along [lrange $members 0 [expr {$half - 1}]] increasing]
+        set lower [along [lrange $members $half end] decreasing]
         set chain [lmap entry [concat $upper $lower] { lindex $entry 0 }]
         for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
             if {![dict exists $crossing_ends [lindex $chain $last]]} break
@@ -205,7 +254,7 @@ foreach entry $chains {
         set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
         $scan_in connect $in_net
     }
-    set previous $in_net
+    set previous [port_buffer $in_net "scan_in_buffer_$index"]
     foreach flop $chain {
         [$flop findITerm SI] connect $previous
         set previous [output_net $flop]
@@ -215,7 +264,9 @@ foreach entry $chains {
     if {$old ne "NULL"} {
         remove_driver_of $old
     }
-    $scan_out connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $scan_out connect $out_net
+    port_buffer $previous "scan_out_buffer_$index" $out_net
 
     puts $file "\n\[\[chain\]\]"
     puts $file "index = $index"

@@ -1,0 +1,58 @@
+# hold repair on the routed layout
+# The clock-tree stage and global route time the clocks by estimate, which put the clk_core insertion at SS
+# 150 ps above what extraction gives once routed, so hold is measured again here on extracted parasitics and
+# mended with the least change: new hold cells, legalized, and only their nets and the nets of moved cells
+# routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# extracted parasitics, read for each corner
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+}
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+# repair, with the placement of every cell noted before it
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again -verbose
+detailed_placement
+check_placement -verbose
+
+# wires of new and moved cells taken off, so that the router connects them again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "route eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+
+write_db $::env(RESULTS_DIR)/5_2_route.odb
