@@ -423,6 +423,14 @@ module sbs_tb;
     return (time_ps - CORE_PHASE_PS) / core_period_ps + 1;
   endfunction
 
+  // an output in its reset state, judged once the reset has had its margin to reach the port
+  function automatic void check_reset_state(logic value, longint fall_ps, longint period_ps, int margin,
+                                            string message);
+    if (value && now_ps() >= fall_ps + longint'(margin) * period_ps) begin
+      fail(message);
+    end
+  endfunction
+
   // link layers
 
   function automatic void generate_packet(int link);
@@ -454,10 +462,11 @@ module sbs_tb;
     end
 
     // request credits
+    if (!rst_core_n) begin
+      check_reset_state(link_rx_credit[link], core_fall_ps, link_period_ps, CORE_RESET_LINK_MARGIN,
+                        $sformatf("link %0d: rx_credit pulse while rst_core_n is low", link));
+    end
     if (link_rx_credit[link]) begin
-      if (!rst_core_n && now >= core_fall_ps + CORE_RESET_LINK_MARGIN * link_period_ps) begin
-        fail($sformatf("link %0d: rx_credit pulse while rst_core_n is low", link));
-      end
       state.credits++;
       state.credits_received++;
       if (state.bound_check && state.credits_received > CREDITS + state.flits_sent) begin
@@ -478,7 +487,7 @@ module sbs_tb;
       end
     end
     send = 1'b0;
-    if (state.current != null) begin
+    if (state.current != null && state.next_index != state.hold_index) begin
       if (state.current.forced) begin
         send = 1'b1;
       end else if (state.credits == 0) begin
@@ -545,14 +554,10 @@ module sbs_tb;
     if (models_ready) begin
       if (!rst_link_n) begin
         for (int link = 0; link < LINKS; link++) begin
-          if (now >= link_fall_ps + RESET_MARGIN * link_period_ps) begin
-            if (link_rx_credit[link]) begin
-              fail($sformatf("link %0d: rx_credit pulse while rst_link_n is low", link));
-            end
-            if (link_tx_valid[link]) begin
-              fail($sformatf("link %0d: tx_valid while rst_link_n is low", link));
-            end
-          end
+          check_reset_state(link_rx_credit[link], link_fall_ps, link_period_ps, RESET_MARGIN,
+                            $sformatf("link %0d: rx_credit pulse while rst_link_n is low", link));
+          check_reset_state(link_tx_valid[link], link_fall_ps, link_period_ps, RESET_MARGIN,
+                            $sformatf("link %0d: tx_valid while rst_link_n is low", link));
           link_rx_valid[link] <= 1'b0;
           link_tx_credit[link] <= 1'b0;
           links[link].reset_request_side();
@@ -777,14 +782,10 @@ module sbs_tb;
     if (models_ready) begin
       if (!rst_core_n) begin
         for (int vault = 0; vault < VAULTS; vault++) begin
-          if (now >= core_fall_ps + RESET_MARGIN * core_period_ps) begin
-            if (vault_req_valid[vault]) begin
-              fail($sformatf("vault %0d: req_valid high while rst_core_n is low", vault));
-            end
-            if (vault_rsp_ready[vault]) begin
-              fail($sformatf("vault %0d: rsp_ready high while rst_core_n is low", vault));
-            end
-          end
+          check_reset_state(vault_req_valid[vault], core_fall_ps, core_period_ps, RESET_MARGIN,
+                            $sformatf("vault %0d: req_valid high while rst_core_n is low", vault));
+          check_reset_state(vault_rsp_ready[vault], core_fall_ps, core_period_ps, RESET_MARGIN,
+                            $sformatf("vault %0d: rsp_ready high while rst_core_n is low", vault));
           vault_req_ready[vault] <= 1'b0;
           vault_rsp_valid[vault] <= 1'b0;
           vaults[vault].reset();
@@ -814,6 +815,23 @@ module sbs_tb;
     core_reset_seen <= rst_core_n;
   end
 
+  // request credits held while errored responses of a core reset are owed
+  int credit_watch_link = -1;
+  int credit_watch_owed = 0;
+  int credit_watch_errored = 0;
+
+  always @(posedge clk_link) begin : credit_watch
+    if (models_ready && credit_watch_link >= 0 && rst_link_n) begin
+      if (link_tx_valid[credit_watch_link] && link_tx_side[credit_watch_link][SIDE_ERROR]) begin
+        credit_watch_errored++;
+      end
+      if (link_rx_credit[credit_watch_link] && credit_watch_errored < credit_watch_owed) begin
+        fail($sformatf("link %0d: rx_credit pulse with %0d of %0d errored responses of a core reset still owed",
+                       credit_watch_link, credit_watch_owed - credit_watch_errored, credit_watch_owed));
+      end
+    end
+  end
+
   // register port
 
   always @(posedge clk_reg) begin : register_monitor
@@ -821,9 +839,7 @@ module sbs_tb;
     now = now_ps();
     if (models_ready) begin
       if (!rst_reg_n) begin
-        if (now >= reg_fall_ps + RESET_MARGIN * reg_period_ps && reg_ack) begin
-          fail("reg_ack high while rst_reg_n is low");
-        end
+        check_reset_state(reg_ack, reg_fall_ps, reg_period_ps, RESET_MARGIN, "reg_ack high while rst_reg_n is low");
       end else if (now >= reg_fall_ps + RESET_MARGIN * reg_period_ps) begin
         if (reg_ack && !monitor_ack && !monitor_req) begin
           fail("reg_ack rose without reg_req");
@@ -1065,6 +1081,14 @@ module sbs_tb;
     end
   endtask
 
+  task automatic reset_pulse(input bit core, input bit link, input bit register, input longint hold_ps);
+    longint fall_ps;
+    assert_resets(core, link, register);
+    fall_ps = now_ps();
+    wait_until_ps(fall_ps + hold_ps);
+    release_resets(core, link, register);
+  endtask
+
   task automatic wait_credits(input string when);
     int cycles;
     bit full;
@@ -1253,6 +1277,12 @@ module sbs_tb;
       fail($sformatf("link %0d sent no packet to time a reset against", link));
     end
     time_ps = sb.last_end_ps[link];
+  endtask
+
+  task automatic wait_after_packet_end(input int link, input longint offset_ps);
+    longint reference;
+    wait_packet_end(link, reference);
+    wait_until_ps(reference + offset_ps);
   endtask
 
   task automatic wait_outstanding(input int link, input int count, input int timeout_cycles);
@@ -1451,8 +1481,188 @@ module sbs_tb;
     drain(4000, 1'b1);
   endtask
 
+  // directed cases of the reset rules
+
+  task automatic second_core_reset();
+    request_record kept;
+    longint answers;
+    for (int gap = 1; gap <= 8; gap++) begin
+      answers = sb.responses_seen[0];
+      assert_resets(1'b1, 1'b0, 1'b0);
+      wait_until_ps(core_fall_ps + 12_000);
+      kept = send_packet(0, 2, sb.random.below(VAULTS), 0, 0);
+      wait_until_ps(core_fall_ps + 20_000);
+      release_resets(1'b1, 1'b0, 1'b0);
+      repeat (gap) @(posedge clk_core);
+
+      // a gap that the link side does not see makes one reset of the two, and the packet is then kept
+      assert_resets(1'b1, 1'b0, 1'b0);
+      kept.reset_class = CLASS_WINDOW;
+      if (!kept.delivered) begin
+        kept.delivery = DELIVERY_OPTIONAL;
+      end
+      wait_until_ps(core_fall_ps + 20_000);
+      release_resets(1'b1, 1'b0, 1'b0);
+      drain(4000, 1'b1);
+      step($sformatf("gap of %0d core cycles: the kept packet %s", gap,
+                     kept.delivered ? "reached a vault" : (kept.errored ? "got an errored response" : "got no response")));
+      if (!kept.answered || sb.responses_seen[0] - answers != 1) begin
+        fail($sformatf("link 0: %0d responses to the packet kept through a core reset and a second reset %0d core cycles later, expected exactly 1",
+                       sb.responses_seen[0] - answers, gap));
+      end
+    end
+  endtask
+
+  task automatic credit_hold();
+    int count;
+    int cycles;
+    request_record record;
+    links[1].grant_hold = 1'b1;
+
+    // spend the response credits that the block holds, so that its responses wait
+    count = links[1].outstanding;
+    for (int index = 0; index < count; index++) begin
+      void'(send_packet(1, 1, sb.random.below(VAULTS), 0, 0));
+    end
+    cycles = 0;
+    while (links[1].outstanding != 0 && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    for (int index = 0; index < 4; index++) begin
+      record = send_packet(1, 1 + index, sb.random.below(VAULTS), 0, 0);
+    end
+    repeat (400) @(posedge clk_core);
+    if (links[1].outstanding != 0 || record.answered || links[1].credits != CREDITS) begin
+      fail($sformatf("link 1: %0d response credits left at the block and %0d request credits with 4 requests unanswered, expected 0 and 16",
+                     links[1].outstanding, links[1].credits));
+    end
+    credit_watch_errored = 0;
+    credit_watch_owed = 4;
+    credit_watch_link = 1;
+
+    // the link layer spends the credits that it holds during the reset
+    assert_resets(1'b1, 1'b0, 1'b0);
+    wait_until_ps(core_fall_ps + 12_000);
+    for (int index = 0; index < CREDITS; index++) begin
+      void'(send_packet(1, 1, sb.random.below(VAULTS), 0, 0));
+    end
+    wait_until_ps(core_fall_ps + 20_000);
+    release_resets(1'b1, 1'b0, 1'b0);
+    repeat (1000) @(posedge clk_core);
+    credit_watch_owed = 4 + CREDITS;
+    reset_pulse(1'b1, 1'b0, 1'b0, 20_000);
+    repeat (1000) @(posedge clk_core);
+
+    links[1].grant_hold = 1'b0;
+    drain(6000, 1'b1);
+    if (credit_watch_errored != credit_watch_owed) begin
+      fail($sformatf("link 1: %0d errored responses after two core resets with response credits held, expected %0d",
+                     credit_watch_errored, credit_watch_owed));
+    end
+    credit_watch_link = -1;
+  endtask
+
+  task automatic cut_by_flush();
+    request_record cut;
+    request_record short;
+    longint answers;
+    longint errored;
+    int cycles;
+    links[2].hold_index = 2;
+    cut = send_packet(2, MAX_FLITS, sb.random.below(VAULTS), 2, 0);
+    cycles = 0;
+    while (!(links[2].current == cut && links[2].next_index == 2 && !links[2].flight_valid) && cycles < 200) begin
+      @(posedge clk_link);
+      cycles++;
+    end
+    repeat (4) @(posedge clk_link);
+    answers = sb.responses_seen[2];
+    errored = sb.errored_seen[2];
+    assert_resets(1'b1, 1'b0, 1'b0);
+    cut.delivery = DELIVERY_FORBIDDEN;
+
+    // the other 4 flits and a 1-flit packet arrive once the link side has seen the reset
+    wait_until_ps(core_fall_ps + 12_000);
+    links[2].hold_index = -1;
+    short = send_packet(2, 1, sb.random.below(VAULTS), 0, 0);
+    wait_until_ps(core_fall_ps + 20_000);
+    release_resets(1'b1, 1'b0, 1'b0);
+    drain(4000, 1'b1);
+    if (cut.delivered || !cut.errored) begin
+      fail($sformatf("link 2: 6-flit packet %0d cut by a core reset after its 2nd flit was delivered %b, errored %b; expected one errored response and no vault",
+                     cut.id, cut.delivered, cut.errored));
+    end
+    if (!short.delivered || !short.answered || short.errored) begin
+      fail($sformatf("link 2: 1-flit packet %0d behind the cut packet was delivered %b, answered %b, errored %b; expected a vault response",
+                     short.id, short.delivered, short.answered, short.errored));
+    end
+    if (sb.responses_seen[2] - answers != 2 || sb.errored_seen[2] - errored != 1) begin
+      fail($sformatf("link 2: %0d responses (%0d errored) to the cut packet and the one behind it, expected 2 (1 errored)",
+                     sb.responses_seen[2] - answers, sb.errored_seen[2] - errored));
+    end
+  endtask
+
+  task automatic cut_request_count();
+    request_record long_packet;
+    longint answers;
+    longint errored;
+    int cycles;
+    hold_responses(1'b1);
+    long_packet = send_packet(3, MAX_FLITS, sb.random.below(VAULTS), 2, 0);
+    sb.expected_length_errors++;
+    cycles = 0;
+    while (!long_packet.delivered && cycles < 1000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    repeat (40) @(posedge clk_core);
+    answers = sb.responses_seen[3];
+    errored = sb.errored_seen[3];
+    reset_pulse(1'b1, 1'b0, 1'b0, 20_000);
+    hold_responses(1'b0);
+    drain(4000, 1'b1);
+    if (!long_packet.delivered || !long_packet.errored || sb.responses_seen[3] - answers != 1
+        || sb.errored_seen[3] - errored != 1) begin
+      fail($sformatf("link 3: %0d responses (%0d errored) to a 6-flit packet cut at its 4th flit and a core reset, expected exactly 1 errored response",
+                     sb.responses_seen[3] - answers, sb.errored_seen[3] - errored));
+    end
+    check_counters();
+  endtask
+
+  task automatic finished_after_link_reset();
+    request_record open_packet;
+    request_record short;
+    int vault;
+    int cycles;
+    vault = sb.random.below(VAULTS);
+    open_packet = sb.build(0, MAX_FLITS, vault);
+    open_packet.sides[MAX_FLITS - 1][SIDE_LAST] = 1'b0;
+    links[0].queue.push_back(open_packet);
+    sb.expected_length_errors++;
+    cycles = 0;
+    while (!vault_req_valid[vault] && cycles < 400) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!vault_req_valid[vault]) begin
+      fail($sformatf("vault %0d: no header of packet %0d within 400 core cycles", vault, open_packet.id));
+    end
+    assert_resets(1'b0, 1'b1, 1'b0);
+    open_packet.delivery = DELIVERY_REQUIRED;
+    wait_until_ps(link_fall_ps + 20_000);
+    release_resets(1'b0, 1'b1, 1'b0);
+    wait_credits("after a link reset behind 4 flits without a last flag");
+    short = send_packet(0, 1, sb.random.below(VAULTS), 0, 0);
+    drain(4000, 1'b1);
+    if (!open_packet.delivered || !short.delivered || !short.answered) begin
+      fail($sformatf("link 0: packet %0d of 4 flits without last delivered %b; the 1-flit packet after the link reset delivered %b, answered %b",
+                     open_packet.id, open_packet.delivered, short.delivered, short.answered));
+    end
+    check_counters();
+  endtask
+
   task automatic test_reset_core();
-    longint reference;
     longint edge_ps;
     longint hold_ps;
     vault_response injected;
@@ -1473,8 +1683,7 @@ module sbs_tb;
       repeat (150) @(posedge clk_core);
 
       // sweep the reset over the crossing of a packet
-      wait_packet_end(episode % 3, reference);
-      wait_until_ps(reference + longint'((episode * 409) % 12000));
+      wait_after_packet_end(episode % 3, longint'((episode * 409) % 12000));
       links[2].source_on = 1'b0;
       assert_resets(1'b1, 1'b0, 1'b0);
       injected = bogus_response(3, (episode * 5) % TAGS, 1 + episode % 2);
@@ -1501,6 +1710,17 @@ module sbs_tb;
       drain(30000, 1'b1);
     end
 
+    configure_vaults(READY_ALWAYS, 100, 4, 12, LENGTH_SAME, 0);
+    configure_links(16, 1, 0, 1, MAX_FLITS);
+    step("a 2-flit packet kept through a core reset, and a second core reset 1 to 8 core cycles after it");
+    second_core_reset();
+    step("response credits held on link 1 through two core resets: no request credit until the errored responses");
+    credit_hold();
+    step("a 6-flit packet on link 2 cut by a core reset after its 2nd flit, then a 1-flit packet");
+    cut_by_flush();
+    step("a 6-flit packet on link 3 cut at its 4th flit and a core reset before its response");
+    cut_request_count();
+
     if (sb.completion_count == 0 || sb.errored_count < 24 || sb.during_reset_delivered == 0) begin
       fail($sformatf("core resets met %0d partly sent responses, made %0d errored responses and delivered %0d packets sent during a reset; each case must occur",
                      sb.completion_count, sb.errored_count, sb.during_reset_delivered));
@@ -1513,7 +1733,6 @@ module sbs_tb;
   endtask
 
   task automatic test_reset_link();
-    longint reference;
     longint hold_ps;
     watchdog_ps = 100_000_000;
     configure_vaults(READY_RANDOM, 90, 5, 40, LENGTH_RANDOM, 1);
@@ -1526,8 +1745,7 @@ module sbs_tb;
       repeat (300) @(posedge clk_core);
 
       // sweep the reset over the crossing of a packet
-      wait_packet_end(episode % LINKS, reference);
-      wait_until_ps(reference + longint'((episode * 433) % 10000));
+      wait_after_packet_end(episode % LINKS, longint'((episode * 433) % 10000));
       assert_resets(1'b0, 1'b1, 1'b0);
       if (episode == 3) begin
         #(100ns);
@@ -1542,10 +1760,8 @@ module sbs_tb;
 
       // a core reset after the link reset answers only the requests accepted since
       if (episode >= 20) begin
-        wait_packet_end(episode % LINKS, reference);
-        assert_resets(1'b1, 1'b0, 1'b0);
-        wait_until_ps(core_fall_ps + 20_000);
-        release_resets(1'b1, 1'b0, 1'b0);
+        wait_after_packet_end(episode % LINKS, 0);
+        reset_pulse(1'b1, 1'b0, 1'b0, 20_000);
         repeat (200) @(posedge clk_core);
       end
       drain(30000, 1'b1);
@@ -1563,6 +1779,10 @@ module sbs_tb;
     end
     drain(20000, 1'b1);
 
+    step("4 flits without a last flag on link 0, and a link reset once the header is on the vault port");
+    configure_vaults(READY_ALWAYS, 100, 4, 12, LENGTH_SAME, 0);
+    finished_after_link_reset();
+
     // the vaults then answer the old and the new requests of each link in random order
     step("a link reset with 20 requests of each link at the vaults, and 10 more accepted after it");
     configure_vaults(READY_ALWAYS, 100, 2, 40, LENGTH_RANDOM, 1);
@@ -1575,9 +1795,7 @@ module sbs_tb;
     for (int link = 0; link < LINKS; link++) begin
       wait_outstanding(link, 20, 3000);
     end
-    assert_resets(1'b0, 1'b1, 1'b0);
-    wait_until_ps(link_fall_ps + 20_000);
-    release_resets(1'b0, 1'b1, 1'b0);
+    reset_pulse(1'b0, 1'b1, 1'b0, 20_000);
     wait_credits("after the link reset with 20 requests outstanding");
     for (int link = 0; link < LINKS; link++) begin
       for (int index = 0; index < 10; index++) begin
@@ -1660,9 +1878,7 @@ module sbs_tb;
         fail($sformatf("link %0d: %0d requests outstanding under a tag limit of 2", link, sb.outstanding[link]));
       end
     end
-    assert_resets(1'b0, 1'b0, 1'b1);
-    wait_until_ps(reg_fall_ps + 60_000);
-    release_resets(1'b0, 1'b0, 1'b1);
+    reset_pulse(1'b0, 1'b0, 1'b1, 60_000);
     repeat (1500) @(posedge clk_core);
     for (int link = 0; link < LINKS; link++) begin
       if (sb.outstanding[link] != 6) begin
@@ -1901,9 +2117,7 @@ module sbs_tb;
     links[2].queue.push_back(record);
     repeat (100) @(posedge clk_link);
     check_register(REG_STATUS, 32'h0000_0004, 32'h10F, "STATUS after an rx flit into a full buffer");
-    assert_resets(1'b0, 1'b1, 1'b0);
-    wait_until_ps(link_fall_ps + 20_000);
-    release_resets(1'b0, 1'b1, 1'b0);
+    reset_pulse(1'b0, 1'b1, 1'b0, 20_000);
     wait_credits("after the link reset that clears an overflow");
     check_register(REG_STATUS, STATUS_RUNNING, 32'h1FF, "STATUS after the link reset");
     register_write(limit_address(2), 32'(TAG_LIMIT_RESET));
@@ -2231,6 +2445,24 @@ module sbs_tb;
     drain(20000, 1'b1);
     if (sb.answered_count < 100) begin
       fail($sformatf("only %0d responses in test mode", sb.answered_count));
+    end
+
+    // with every domain on clk_shift a reset of 20 ns lasts 4 cycles, shorter than the ingress needs to finish a
+    // packet that the core has started
+    step("link resets of 20 ns in test mode, swept over the end of a packet");
+    configure_links(16, 1, 0, MAX_FLITS, MAX_FLITS);
+    for (int episode = 0; episode < 12; episode++) begin
+      sources(1'b1);
+      repeat (60) @(posedge clk_core);
+      wait_after_packet_end(episode % LINKS, longint'(episode * 2500));
+      assert_resets(1'b0, 1'b1, 1'b0);
+      sources(1'b0);
+      wait_until_ps(link_fall_ps + 20_000);
+      release_resets(1'b0, 1'b1, 1'b0);
+      wait_credits("after a link reset in test mode");
+      sources(1'b1);
+      repeat (100) @(posedge clk_core);
+      drain(4000, 1'b1);
     end
   endtask
 

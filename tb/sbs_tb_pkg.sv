@@ -214,6 +214,7 @@ package sbs_tb_pkg;
     bit flight_valid;
     request_record current;
     int next_index;
+    int hold_index;
     bit source_on;
     int idle_percent;
     int source_min_length;
@@ -242,6 +243,7 @@ package sbs_tb_pkg;
       flight_valid = 1'b0;
       current = null;
       next_index = 0;
+      hold_index = -1;
       source_on = 1'b0;
       idle_percent = 0;
       source_min_length = 1;
@@ -407,6 +409,8 @@ package sbs_tb_pkg;
     longint during_reset_delivered;
     longint last_end_ps[LINKS];
     longint ends_seen[LINKS];
+    longint responses_seen[LINKS];
+    longint errored_seen[LINKS];
     int last_accepted_id[LINKS];
 
     function new(bit [63:0] seed);
@@ -440,6 +444,8 @@ package sbs_tb_pkg;
         skipped[link] = 0;
         last_end_ps[link] = 0;
         ends_seen[link] = 0;
+        responses_seen[link] = 0;
+        errored_seen[link] = 0;
         last_accepted_id[link] = 0;
         for (int tag = 0; tag < TAGS; tag++) begin
           tag_busy[link][tag] = 1'b0;
@@ -552,6 +558,12 @@ package sbs_tb_pkg;
         return null;
       end
       record = by_key[key];
+      for (int index = 1; index < record.flits.size(); index++) begin
+        if (flits[0] === record.flits[index]) begin
+          bench_log::fail($sformatf("vault %0d: a packet without its header, starting with flit %0d of packet %0d of link %0d",
+                                    vault, index, record.id, record.link));
+        end
+      end
       if (record.delivered) begin
         bench_log::fail($sformatf("vault %0d: packet %0d of link %0d delivered again (first to vault %0d)", vault,
                                   record.id, record.link, record.vault));
@@ -697,6 +709,10 @@ package sbs_tb_pkg;
       if ((^data) != side[SIDE_PARITY]) begin
         bench_log::fail($sformatf("link %0d: tx parity bit %b wrong for data %h", link, side[SIDE_PARITY], data));
       end
+      if (last) begin
+        responses_seen[link]++;
+        errored_seen[link] += error;
+      end
       record = tx_current[link];
 
       // inside a response
@@ -791,10 +807,8 @@ package sbs_tb_pkg;
       skipped[link]++;
       skipped_count++;
       record.delivery = DELIVERY_FORBIDDEN;
-      if (skipped[link] > 1) begin
-        bench_log::fail($sformatf("link %0d: more than one packet (now %0d) lost at the flush of a core reset", link,
-                                  record.id));
-      end
+      bench_log::fail($sformatf("link %0d: packet %0d was lost at the flush of a core reset without an errored response",
+                                link, record.id));
     endfunction
 
     function void response_flit(int link, request_record record, logic [127:0] data, bit last, bit error,
