@@ -91,6 +91,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SBS_HOME)/flow/cts_offsets.tcl
 # the flow unsets SDC_FILE before the tree, and the constraints are read again once it is built
 export CTS_SDC_FILE = $(SDC_FILE)
+# hold is repaired in both modes after the tree and after the route
+export SHIFT_SDC_FILE = $(SBS_HOME)/constraints/sbs_shift.sdc
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # timing repair after the tree

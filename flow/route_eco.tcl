@@ -1,25 +1,21 @@
 # hold repair on the routed layout
 # The clock-tree stage and global route time the clocks by estimate, which put the clk_core insertion at SS
-# 150 ps above what extraction gives once routed, so hold is measured again here on extracted parasitics and
-# mended with the least change: new hold cells, legalized, and only their nets and the nets of moved cells
-# routed again.
+# 150 ps above what extraction gives once routed, so hold is measured again here on extracted parasitics, in
+# both modes, and mended with the least change: new hold cells, legalized, and their nets routed.
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(SBS_HOME)/flow/modes.tcl
+read_both_corners
 read_db $::env(RESULTS_DIR)/5_2_route.odb
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
-# extracted parasitics, read for each corner
+# extracted parasitics for every scene
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
-}
+load_modes $spef
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 

@@ -43,3 +43,45 @@ reason = "scan chains are stitched by location during placement, and the RTL dri
 fakeram_256x128 = 3.0
 fakeram7_256x32 = 1.2
 fakeregfile_128x64 = 1.5
+
+# crossings between clk_link, clk_core and clk_reg
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_ingress.u_fifo.write_gray", "g_link[*].u_link.u_ingress.u_fifo.read_gray_export",
+    "g_link[*].u_link.u_egress.u_fifo.write_gray", "g_link[*].u_link.u_egress.u_fifo.read_gray_export"]
+reason = "FIFO pointers cross Gray-coded, one bit changing per step, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_ingress.u_flush.ready", "g_link[*].u_link.u_egress.u_flush.ready",
+    "g_link[*].u_link.u_ingress.read_ready", "g_link[*].u_link.u_egress.write_ready",
+    "g_link[*].u_link.u_ingress.overflow_link", "u_regs.request", "u_regs.done"]
+reason = "levels that change at most once per handshake and are held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_reg_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_link.stage1", "u_reset_sync_reg.stage1", "u_reset_sync_reg_core.stage1"]
+reason = "asynchronous reset inputs, each into a reset synchronizer of every domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.stage2", "u_reset_sync_link.stage2"]
+reason = "the synchronized core and link resets, taken into the other domain through a synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_link.u_ingress.u_fifo.g_entry[*].value", "g_link[*].u_link.u_egress.u_fifo.g_entry[*].value"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_word", "u_regs.access_write", "u_regs.access_data", "u_regs.read_hold"]
+reason = "register address, data and read data, held from the request until the synchronized acknowledge"
+
+# scan outputs in function
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out follows the last flop of its chain and is read by the tester in mode shift only"
