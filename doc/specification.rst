@@ -161,17 +161,17 @@ The size moves with STAGING_ENTRIES, the depth of the 16 staging queues (each en
 Floorplan
 ---------
 
-The outline is 1 wide by 2 tall, so the west and east edges are long enough for the link and vault pins. Utilization is (standard-cell area + macro area) / core area, taken on the scan netlist before placement, and starts at 62%. Macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 42.0 + 8 x 8.36 x 33.6 = 16,290 um2. The core size follows from the standard-cell area A of the scan netlist, in which every flop is counted as a scan flop: the core area is (A + macro area) / 0.62, with height twice the width, and the die adds a margin of 1.08 um on each side. The layout flow prints this derivation, and the outline is fixed at RTL freeze from it. For the trial netlist (STAGING_ENTRIES 4, 43,253 flops):
+The outline is 1 wide by 2 tall, so the west and east edges are long enough for the link and vault pins. Utilization is (standard-cell area + macro area) / core area, taken on the scan netlist before placement, and starts at 62%. Macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 42.0 + 8 x 8.36 x 33.6 = 16,290 um2. The core size follows from the standard-cell area A of the scan netlist, in which every flop is counted as a scan flop: the core area is (A + macro area) / 0.62, with height twice the width, and the die adds a margin of 1.08 um on each side. The layout flow prints this derivation. The RTL is frozen at commit 61b987f, and the outline is fixed from that netlist (STAGING_ENTRIES 4, 42,941 flops) by the setting FROZEN_CORE_WIDTH, so later netlists keep it and the flow prints their utilization against it:
 
 =============================== ======================
 Figure                          Value
 =============================== ======================
-standard-cell area, scan        23,653.7 um2
+standard-cell area, scan        23,786.0 um2
 macro area (Liberty)            16,292.0 um2
-core area at 62%                64,428.5 um2
-core, rounded up to the sites   179.01 x 360.18 um
-die                             181.17 x 362.34 um
-utilization                     61.95%
+core area at 62%                64,642.0 um2
+core, rounded up to the sites   179.28 x 360.72 um
+die                             181.44 x 362.88 um
+utilization                     61.97%
 =============================== ======================
 
 The plan's estimate (about 16,000 um2 of cells and a core of 162 x 324 um) assumed about 32,000 flops. The larger core leaves a west strip of 44 um and an east strip of 44 um beside the bank rows of 86.9 um, and a centre band of about 180 um between the rows.

@@ -28,6 +28,8 @@ export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 1.08
 # core_size.tcl turns the utilization into DIE_AREA and CORE_AREA, measured on the scan netlist
+# The outline is frozen with the RTL of commit 61b987f: a core of 179.28 x 360.72 um, die 181.44 x 362.88 um.
+export FROZEN_CORE_WIDTH = 179.28
 export PRE_FLOORPLAN_TCL = $(SBS_HOME)/flow/core_size.tcl
 export FOOTPRINT_TCL = $(SBS_HOME)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(SBS_HOME)/flow/scan_swap.tcl

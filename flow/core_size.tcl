@@ -37,7 +37,11 @@ set exact_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
 # the core width is a whole number of 5 sites (0.27 um), which is also a whole number of rows
 set grid 0.27
-set core_width [expr {ceil(($exact_width - 2 * $margin) / $grid - 1e-6) * $grid}]
+set derived_width [expr {ceil(($exact_width - 2 * $margin) / $grid - 1e-6) * $grid}]
+set core_width $derived_width
+if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
+    set core_width $::env(FROZEN_CORE_WIDTH)
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$ratio * $die_width}]
 set core_height [expr {$die_height - 2 * $margin}]
@@ -53,6 +57,9 @@ lappend lines [format "die 1 x %g with a margin of %.2f um: (w - %.2f)(%g w - %.
     $ratio $margin [expr {2 * $margin}] $ratio [expr {2 * $margin}] $core_needed $exact_width]
 lappend lines [format "core %.2f x %.2f um = %.1f um2, its width rounded up to steps of %.2f um" \
     $core_width $core_height $core_area $grid]
+if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
+    lappend lines [format "core width frozen at %.2f um, derived %.2f um" $core_width $derived_width]
+}
 lappend lines [format "die %.2f x %.2f um" $die_width $die_height]
 lappend lines [format "utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 set report [open $::env(REPORTS_DIR)/2_core_size.txt w]

@@ -38,6 +38,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location during placement, and the RTL drives scan_out low"
 
+# inputs and outputs that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["link0_tx_side[3]", "link0_tx_side[4]", "link0_tx_side[5]", "link0_tx_side[6]", "link0_tx_side[7]",
+    "link1_tx_side[3]", "link1_tx_side[4]", "link1_tx_side[5]", "link1_tx_side[6]", "link1_tx_side[7]",
+    "link2_tx_side[3]", "link2_tx_side[4]", "link2_tx_side[5]", "link2_tx_side[6]", "link2_tx_side[7]",
+    "link3_tx_side[3]", "link3_tx_side[4]", "link3_tx_side[5]", "link3_tx_side[6]", "link3_tx_side[7]"]
+reason = "bits 7:3 of the response sideband are unused and driven 0"
+
+[[allow]]
+what = "unread_input"
+names = ["link0_rx_side[2]", "link0_rx_side[3]", "link0_rx_side[4]", "link0_rx_side[5]", "link0_rx_side[6]", "link0_rx_side[7]",
+    "link1_rx_side[2]", "link1_rx_side[3]", "link1_rx_side[4]", "link1_rx_side[5]", "link1_rx_side[6]", "link1_rx_side[7]",
+    "link2_rx_side[2]", "link2_rx_side[3]", "link2_rx_side[4]", "link2_rx_side[5]", "link2_rx_side[6]", "link2_rx_side[7]",
+    "link3_rx_side[2]", "link3_rx_side[3]", "link3_rx_side[4]", "link3_rx_side[5]", "link3_rx_side[6]", "link3_rx_side[7]"]
+reason = "bits 7:2 of the request sideband are unused and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "only word addresses are decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 6 bits, and a write to a counter clears it whatever the data"
+
 # each macro at its specification figure, active every cycle
 [power.macro_mw]
 fakeram_256x128 = 3.0
