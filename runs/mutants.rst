@@ -1,7 +1,7 @@
 Mutants
 =======
 
-The mutant and coverage checks of the sign-off command (``--only mutants,coverage``) were run on 4 to 6 cores, in 8 to 13 minutes each. The bar is 26 of 30 general mutants and 14 of 20 in control logic. The draw follows the RTL, so it changed with the flush handshake of commit 61b987f, and the last three rows below share one draw. Those rows were run on the RTL of 61b987f (unchanged up to commit 50d6335) with the bench of the working tree at each stage.
+The mutant and coverage checks of the sign-off command (``--only mutants,coverage``) were run on 4 to 6 cores, in 8 to 13 minutes each. The bar is 26 of 30 general mutants and 14 of 20 in control logic. The draw follows the RTL, so it changed with the flush handshake of commit 61b987f, and the last four rows below share one draw. Those rows were run on the RTL of 61b987f (unchanged up to commit 3190429) with the bench of the working tree at each stage.
 
 ====================================================== ============ ============ ====================================
 Run                                                    General      Control      Coverage
@@ -11,9 +11,10 @@ ea7d73d, twelve runs                                   24 of 30     17 of 20    
 61b987f, directed reset tests                          24 of 30     17 of 20     99.8% of lines, 99.2% of branches
 61b987f, link resets in test mode                      25 of 30     17 of 20     99.8% of lines, 99.2% of branches
 61b987f, final bench                                   25 of 30     17 of 20     99.8% of lines, 99.2% of branches
+3190429, survivors traced, bench unchanged             25 of 30     17 of 20     99.8% of lines, 99.2% of branches
 ====================================================== ============ ============ ====================================
 
-The twelve bench runs took 15.2 s together on a lightly loaded machine and 18.7 s at a load of about 10, against the limit of 40 s.
+The twelve bench runs took 15.2 s together on a lightly loaded machine and 18.7 s at a load of about 10, against the limit of 40 s. At commit 3190429 they took 20.1 s at a load of about 6 (``--only bench,mutants -j 4``, coverage run on its own).
 
 Bench changes
 -------------
@@ -51,12 +52,33 @@ The reset-state checks of the link, vault and register models, and the reset pul
 Survivors
 ---------
 
-General draw:
+General draw. The mutant list of the sign-off (mutants/mutants.csv) gives the exact change of each survivor, and it shows that the earlier reading of the free-slot mutants was wrong: each changes the comparator of one slot, not an index bit of every slot. Each survivor was traced over all twelve runs on the unmodified RTL, with probes on a copy of the bench outside the repository.
 
-* The ready level of link 0 with the ingress half stuck at running. It differs from the design only while the ingress finishes a started packet after a link reset and the egress is already running. The test-mode link resets did not catch it. A check that STATUS shows no link ready before its first request credit did not catch it either, because a STATUS read in test mode takes 75 ns, longer than that window, so the check was not kept.
-* Two free-slot mutants, one bit of the freed index of bank 7 and one bit of the compared taken index of bank 2. Both touch low index bits, so they do not need a bank that nearly fills, as the last record assumed. No run changed a port with them, and neither did a trial step in the backpressure run that held 4-flit packets up to the tag limit of every link at every vault (about 512 flits in the buffer) and released the vaults one at a time. That step was not kept.
-* The reset value of the read pointer that link 2's egress exports to the core side while its read-side reset is held. No run, the test-mode link resets included, showed a difference.
-* One bit of the discard end of link 3's reorder buffer. The link resets with 20 requests outstanding and 10 more after them, and the 24 swept link resets, did not reach a case that it changes.
+====== ============================================================ ==============================================
+Mutant Change                                                       Reached in the runs
+====== ============================================================ ==============================================
+5      bank 7: freed[96] never set (freed_index[2] stuck at 1 in    slot 96 freed 3 times (backpressure)
+       the compare with 96)
+25     bank 2: taken[143] set by index 135 (bit 3 of the constant   slot 135 never taken
+       inverted)
+29     link 3: head_at_end[0] compares the head with discard_end    discard running for 1,954 (reset_link), 1,143
+       with bit 1 set                                               (mixed), 585 (scan) and 2 (reset_all) core
+                                                                    cycles; the two compares never differed
+7      link 2: read_gray_export goes to 4'b1000 instead of 0, three every link reset
+       cycles into a held link reset
+11     link 0: the STATUS ready bit follows the egress half alone   one clk_shift cycle early at 2 of the 12
+                                                                    test-mode link resets
+====== ============================================================ ==============================================
+
+Free slots. In bank 7 slot 96 is never returned to the bitmap once used. In bank 2 the take of slot 135 also clears slot 143, and slot 143 cannot be given out before that, because the search gives the lowest free slot of its group and the reset bitmap of bank 2 marks only slots 0 and 1 as used. Both mutants therefore lose one slot until the next core reset and never give a slot twice. The enqueue unit chooses banks by their prefetch entries alone, so a lost slot is seen only when its bank runs out of free slots, which needs about 250 flits in one bank, while the buffer holds at most 528 in legal operation. Short of that, a lost slot can delay the refill of a prefetch entry by a cycle at most, and only when the other groups of the bank are full or sit out, which is deep contention, where the interface fixes no latency.
+
+Discard end. head_at_end[0] is used only while a discard runs and no tag is released in the cycle. A discard starts with 1 to 32 tags between the head and discard_end, and it stops at the release of the last of them through head_at_end[1], which the mutant does not touch. While it runs without a release, the head is 1 to 32 tags short of discard_end, so it equals neither discard_end nor discard_end with bit 1 set, which would lie 2 tags beyond it. The mutant is equivalent from every core reset on, but the proof of the sign-off does not find this bound within its time limit.
+
+Egress read pointer. While the link reset is held, the core side of link 2's egress sees a read pointer of 15 instead of 0. That view sets only the room for the read-out, which counts only while the core side runs, and a discard ignores it. The core side runs again only after the link side's ready level has crossed back, several cycles after the pointer has returned to 0 in the first clk_link cycle after the reset, so no pick sees the wrong value.
+
+Ready level of link 0. With clk_link at 1 ns the ingress finishes a started packet well within the 20 ns of rst_link_n, so both halves start together and the mutant changes nothing. Under clk_shift it raises STATUS[4] one cycle early after 2 of the 12 link resets, in the cycle in which the bench takes link 0's first rx_credit after the reset. The design raises it one cycle later. The interface ties STATUS[7:4] to the credit logic running, which holds in both cycles, and gives no time at which a read samples STATUS, so no check that follows it can tell the two apart.
+
+None of the five can therefore be caught by the bench under Interface of the SBS switch. Four change no port in legal operation, and the fifth changes STATUS only where the interface leaves it free. The bar of 26 of 30 is out of reach of the bench on this draw, and no bench change was made for it.
 
 Control draw:
 
@@ -68,4 +90,4 @@ Checks seen to fail
 
 The bench was built against the RTL before commit 61b987f. There the credit check failed (rx_credit pulses on link 1 with all 4 errored responses still owed), and the flush test failed with the 5th flit of the cut packet decoded as a header at a vault port. Both pass on the RTL of 61b987f. The other three directed tests also passed on the older RTL, which already followed their rules. They were seen to fail on a copy of the bench with a fault at the ports, outside the repository: errored responses of link 0 dropped during the second-reset test, an extra errored flit on link 3 during the request-count test, and the first rx flit of link 0 after the link reset dropped. The first of these faults also showed the stricter check of packets lost to a flush. The check of a packet without its header failed in 14 mutant runs of the first draw, in 4 of them as the first error.
 
-The check stays open in signoff/pending.
+No check was added at commit 3190429, so none was to be seen failing. The check stays open in signoff/pending.
