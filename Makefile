@@ -21,7 +21,7 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_5_place_dp.def
 
 # the test command of the project
-ci: bench flow gate-placed gate-cases early eqcheck
+ci: bench flow gate-placed gate-cases early route final gate-routed eqcheck
 
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place
@@ -31,10 +31,29 @@ $(FLOW_REPORTS)/placed_checks.txt: $(ORFS_RESULTS)/3_place.odb flow/stage_checks
 		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=placed_checks \
 		> $(FLOW_REPORTS)/placed_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/placed_checks.log; exit 1; }
 
-.PHONY: gate-placed gate-cases
+# the same on the routed layout with extracted parasitics at both corners, with hold, wires and router violations
+$(FLOW_REPORTS)/routed_checks.txt: $(ORFS_RESULTS)/6_final.def flow/stage_checks.tcl
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) BOTH_CORNERS=1 run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl CHECK_STAGE=6_final \
+		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=routed_checks \
+		> $(FLOW_REPORTS)/routed_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/routed_checks.log; exit 1; }
+
+.PHONY: gate-placed gate-routed gate-cases
 gate-placed: $(FLOW_REPORTS)/placed_checks.txt
 	python3 flow/gate_flow.py $< --stage placed
 
-# the gate must reject a report with an unconstrained endpoint and an unlisted miss
+gate-routed: $(FLOW_REPORTS)/routed_checks.txt
+	cat $<
+	python3 flow/gate_flow.py $< --stage routed
+
+# the gate must reject a report with an unconstrained endpoint and an unlisted miss, and a routed report with
+# violations, an unrouted net, a hold miss and a missing figure, each on its own
 gate-cases:
 	! python3 flow/gate_flow.py tests/cases/gate_flow/placed_checks.txt --pending tests/cases/gate_flow/pending --stage placed
+	for fault in "router_violations 3" "unrouted_nets 1" "hold_slack_ps_clk_link -4.0" "hold_slack_ps_clk_reg"; do \
+		sed -e "s/^$${fault% *} .*/$$fault/" -e "/^[a-z_]*$$/d" tests/cases/gate_flow/routed_checks.txt \
+			> $(FLOW_REPORTS)/routed_checks_bad.txt; \
+		if python3 flow/gate_flow.py $(FLOW_REPORTS)/routed_checks_bad.txt --pending tests/cases/gate_flow/pending \
+			--stage routed; then echo "the gate passed $$fault"; exit 1; fi; \
+	done
+	python3 flow/gate_flow.py tests/cases/gate_flow/routed_checks.txt --pending tests/cases/gate_flow/pending --stage routed

@@ -118,6 +118,8 @@ export POST_DETAIL_ROUTE_TCL = $(SBS_HOME)/flow/route_keep.tcl
 # Hold is mended once more on extracted parasitics after the route. A margin of 2 ps added 4,500 hold cells
 # to one layout, against 141 for the misses alone.
 export ECO_HOLD_MARGIN = 0.5
+# Setup is mended first, with a margin for the difference between this extraction and sign-off's.
+export ECO_SETUP_MARGIN = 10
 
 # finish
 # fakeregfile ships no GDS, and the fakerams none that the merge reads

@@ -12,6 +12,8 @@ COUNTS = [
     "illegal_cell_placement",
 ]
 REQUIRED = COUNTS + ["macros", "setup_slack_ps_clk_core", "setup_slack_ps_clk_link", "setup_slack_ps_clk_reg"]
+ROUTED_COUNTS = ["unrouted_nets", "router_violations"]
+ROUTED = ROUTED_COUNTS + ["hold_slack_ps_clk_core", "hold_slack_ps_clk_link", "hold_slack_ps_clk_reg"]
 
 
 def read_report(path):
@@ -49,16 +51,17 @@ def main():
     figures = read_report(arguments.report)
     pending = read_pending(arguments.pending)
     failures = []
-    for key in REQUIRED:
+    required = REQUIRED + (ROUTED if arguments.stage == "routed" else [])
+    for key in required:
         if key not in figures:
             failures.append(f"{key}: missing from the report")
-    for key in COUNTS:
+    for key in COUNTS + ROUTED_COUNTS:
         if figures.get(key, "0") not in ("0",):
             failures.append(f"{key}: {figures[key]}")
     if figures.get("macros") not in (None, str(arguments.macros)):
         failures.append(f"macros: {figures['macros']} placed, {arguments.macros} expected")
     for key, value in figures.items():
-        if not key.startswith("setup_slack_ps_"):
+        if not key.startswith(("setup_slack_ps_", "hold_slack_ps_")):
             continue
         if value == "none":
             failures.append(f"{key}: no timed path")

@@ -2,15 +2,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 if {$::env(REPORT_PARASITICS) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # timing sees the extracted wires only once they are read back
+    set spef $::env(FLOW_REPORTS)/$::env(REPORT_NAME)_$::env(REPORT_CORNER).spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -$::env(REPORT_PARASITICS)
 }
+# the port budgets are set against a register at the mean clock arrival, so the parasitics come first
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
 source $::env(SBS_HOME)/flow/clock_tree.tcl
 source $::env(OFFSETS_TCL)
 set corner $::env(REPORT_CORNER)

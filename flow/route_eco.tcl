@@ -1,7 +1,6 @@
-# hold repair on the routed layout
-# The clock-tree stage and global route time the clocks by estimate, which put the clk_core insertion at SS
-# 150 ps above what extraction gives once routed, so hold is measured again here on extracted parasitics, in
-# both modes, and mended with the least change: new hold cells, legalized, and their nets routed.
+# setup and hold repair on the routed layout
+# Timing is measured again on extracted parasitics in both modes and mended with the least change: setup
+# first, then hold, with new and resized cells legalized and their nets routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SBS_HOME)/flow/modes.tcl
 read_both_corners
@@ -26,6 +25,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_placing_again -verbose
 detailed_placement
 check_placement -verbose
