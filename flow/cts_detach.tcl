@@ -34,6 +34,33 @@ foreach {port beside} {clk_core clk_core clk_link clk_link clk_reg clk_shift} {
     $mux setLocation $x $y
     $mux swapMaster [$db findMaster [regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL]]
 }
+# clk_shift buffer
+# clk_shift is held by case analysis in mode func, so the flow buffers no other port as it does the functional
+# clock pins, and the pin would drive the three muxes directly.
+set shift_port [$block findBTerm clk_shift]
+set shift_net [$shift_port getNet]
+set shift_loads [$shift_net getITerms]
+set shift_root [odb::dbNet_create $block clk_shift_root]
+set shift_buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_PORT_BUFFER)] clk_shift_buffer]
+foreach iterm $shift_loads {
+    $iterm disconnect
+    $iterm connect $shift_root
+}
+[$shift_buffer findITerm A] connect $shift_net
+[$shift_buffer findITerm Y] connect $shift_root
+foreach iterm [$shift_buffer getITerms] {
+    if {[$iterm getSigType] eq "POWER"} {
+        $iterm connect [$block findNet VDD]
+    } elseif {[$iterm getSigType] eq "GROUND"} {
+        $iterm connect [$block findNet VSS]
+    }
+}
+set pin [[lindex [$shift_port getBPins] 0] getBBox]
+$shift_buffer setLocation [expr {max([$pin xMin], [$die xMin] + 2 * $dbu)}] \
+    [expr {min(max([$pin yMin], [$die yMin] + 2 * $dbu), [$die yMax] - 3 * $dbu)}]
+$shift_buffer setPlacementStatus PLACED
+$shift_buffer setDoNotTouch 1
+
 foreach inst [$block getInsts] {
     if {[regexp {^ICGx1_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
         $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]

@@ -99,11 +99,13 @@ reason = "the synchronized core and link resets, taken into the other domain thr
 [[crossing]]
 scheme = "qualified"
 from = ["g_link[*].u_link.u_ingress.u_fifo.g_entry[*].value", "g_link[*].u_link.u_egress.u_fifo.g_entry[*].value"]
+to = ["g_link[*].u_link.*"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_word", "u_regs.access_write", "u_regs.access_data", "u_regs.read_hold"]
+to = ["u_regs.*"]
 reason = "register address, data and read data, held from the request until the synchronized acknowledge"
 
 # scan outputs in function
