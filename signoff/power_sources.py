@@ -40,7 +40,12 @@ def read_straps(path):
 
 
 # The parent's bumps stand at a pitch of 40 um for each net, the VSS array half a pitch off the VDD array in
-# both directions, and each is taken as a point on the nearest M9 strap of its net.
+# both directions. A bump's pad is 16 um across, and it feeds every M9 strap of its net under the pad, at
+# points 2 um apart along the strap, or the nearest strap where none lies under it.
+PAD = 16.0
+STEP = 2.0
+
+
 def feed_points(straps, offset):
     xs = sorted({x for x, _, _ in straps})
     bottom = max(low for _, low, _ in straps)
@@ -48,10 +53,12 @@ def feed_points(straps, offset):
     points = []
     column = xs[0] + offset
     while column <= xs[-1] + PITCH / 2:
-        x = min(xs, key=lambda strap: abs(strap - column))
+        under = [x for x in xs if abs(x - column) <= PAD / 2] or [min(xs, key=lambda strap: abs(strap - column))]
         row = bottom + PITCH / 2 + offset
         while row <= top - PITCH / 4:
-            points.append((x, row))
+            for x in under:
+                for step in range(int(PAD / STEP) + 1):
+                    points.append((x, row - PAD / 2 + step * STEP))
             row += PITCH
         column += PITCH
     return sorted(set(points))
@@ -64,7 +71,7 @@ def main():
     arguments = parser.parse_args()
     straps = read_straps(arguments.def_file)
     lines = [
-        "# Feed points of the drop analysis, one for each bump of the parent at a 40 um pitch for each net.",
+        "# Feed points of the drop analysis: the pads of the parent's bumps, 40 um apart for each net, on the M9 straps.",
         "# Written by signoff/power_sources.py from the floorplan's power grid; do not edit by hand.",
         "[power]",
     ]
