@@ -117,13 +117,13 @@ proc port_buffer {from name {to ""}} {
     }
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $to
-    # timing repair removed an unmarked one, which left scan_in[39] on a flop's pin
-    $buffer setDoNotTouch 1
     foreach iterm [$buffer getITerms] {
         if {[$iterm getSigType] eq "POWER" || [$iterm getSigType] eq "GROUND"} {
             $iterm connect [$block findNet [expr {[$iterm getSigType] eq "POWER" ? "VDD" : "VSS"}]]
         }
     }
+    # timing repair removed an unmarked one, which left scan_in[39] on a flop's pin
+    $buffer setDoNotTouch 1
     return $to
 }
 
