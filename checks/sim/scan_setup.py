@@ -11,6 +11,7 @@ TOKEN = re.compile(r"\\\S+(?:\s*\[\d+\])?"
                    r"|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?"
                    r"|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+"
                    r"|\[\d+:\d+\]|//[^\n]*|/\*.*?\*/|\S", re.S)
+NET = re.compile(r"[A-Za-z_][A-Za-z0-9_$.\[\]]*")
 MODULE = re.compile(r"module\s+(\w+)\s*(?:#\s*\(.*?\))?\s*\((.*?)\);(.*?)endmodule", re.S)
 PORTS = re.compile(r"\b(input|output)\b\s*(?:logic|wire|reg)?\s*(?:\[[^\]]*\])?\s*([\w\s,]*?)"
                    r"(?=\binput\b|\boutput\b|$|;)")
@@ -40,12 +41,21 @@ def read_netlist(path, directions):
     tokens = [token for token in TOKEN.findall(Path(path).read_text()) if not token.startswith(("//", "/*"))]
     instances = {}
     inputs = set()
+    aliases = {}
     statement = []
     for token in tokens:
         if token != ";":
             statement.append(token)
             continue
-        if "module" in statement[1:] or (statement and statement[0] == "assign"):
+        # a port joined to a net of another name, as where a kept buffer drives a scan output
+        if statement and statement[0] == "assign":
+            parts = [net_name(part) for part in statement[1:]]
+            if len(parts) != 3 or parts[1] != "=" or not all(NET.fullmatch(part) for part in parts[::2]):
+                sys.exit(f"{path}: only a plain net may be assigned to a port, not '{' '.join(statement)}'")
+            aliases[parts[2]] = parts[0]
+            statement = []
+            continue
+        if "module" in statement[1:]:
             sys.exit(f"{path}: only one flat module of cell instances is read, not '{' '.join(statement[:3])}'")
         if statement and statement[0] == "input":
             names = [net_name(name) for name in statement[1:] if name not in "," and not name.startswith("[")]
@@ -83,6 +93,9 @@ def read_netlist(path, directions):
                 index += 1
             instances[name] = (cell, pins)
         statement = []
+    for cell, pins in instances.values():
+        for pin, nets in pins.items():
+            pins[pin] = [aliases.get(net, net) for net in nets]
     return instances, inputs
 
 
