@@ -280,4 +280,4 @@ All resets together (power-up) leave the block empty, with no credits given unti
 Test
 ----
 
-test_mode is 1 for a whole scan test, and 0 otherwise; it never changes while clocks run. In test every flop is clocked by clk_shift. The chains shift with scan_en at 1, and one clk_shift pulse with scan_en at 0 captures. Chain k runs from scan_in[k] to scan_out[k], lies inside one clock domain, and holds at most 1,200 flops. The scan flops have an inverting output, so a chain may invert the data that it shifts. The chain list is written by the layout flow.
+test_mode is 1 for a whole scan test, and 0 otherwise; it never changes while clocks run. In test every flop is clocked by clk_shift. The chains shift with scan_en at 1, and one clk_shift pulse with scan_en at 0 captures. Chain k runs from scan_in[k] to scan_out[k], lies inside one clock domain, and holds at most 1,200 flops. The scan flops have an inverting output, so a chain may invert the data that it shifts. The chain list is written by the layout flow. With test_mode at 0, scan_out[k] follows the last flop of chain k, so it toggles with the design and may be unknown after reset where that flop has no reset. It carries no meaning outside test, and the states of the ports during reset do not cover it.

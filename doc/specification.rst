@@ -161,7 +161,7 @@ The size moves with STAGING_ENTRIES, the depth of the 16 staging queues (each en
 Floorplan
 ---------
 
-The outline is 1 wide by 2 tall, so the west and east edges are long enough for the link and vault pins. Utilization is (standard-cell area + macro area) / core area, taken on the scan netlist before placement, and starts at 62%. Macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 42.0 + 8 x 8.36 x 33.6 = 16,290 um2. The core size follows from the standard-cell area A of the scan netlist, in which every flop is counted as a scan flop: the core area is (A + macro area) / 0.62, with height twice the width, and the die adds a margin of 1.08 um on each side. The layout flow prints this derivation. The RTL is frozen at commit 61b987f, and the outline is fixed from that netlist (STAGING_ENTRIES 4, 42,941 flops) by the setting FROZEN_CORE_WIDTH, so later netlists keep it and the flow prints their utilization against it:
+The outline is 1 wide by 2 tall, so the west and east edges are long enough for the link and vault pins. Utilization is (standard-cell area + macro area) / core area, taken on the scan netlist before placement, and starts at 62%. Macro area is 8 x 16.72 x 84.0 + 8 x 8.36 x 42.0 + 8 x 8.36 x 33.6 = 16,290 um2. The core size follows from the standard-cell area A of the scan netlist, in which every flop is counted as a scan flop: the core area is (A + macro area) / 0.62, with height twice the width, and the die adds a margin of 1.08 um on each side. The layout flow prints this derivation. The RTL is frozen at commit 61b987f, and the outline is fixed from that netlist (STAGING_ENTRIES 2, 42,941 flops) by the setting FROZEN_CORE_WIDTH, so later netlists keep it and the flow prints their utilization against it:
 
 =============================== ======================
 Figure                          Value

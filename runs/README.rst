@@ -9,6 +9,13 @@ workload           bench, workload run            d24a1e9     n/a          n/a  
 placement          placement, SS, ideal clocks    4eef337     -67.2        -2,602     n/a       n/a        n/a    24,962 (first)
 mutants            bench, mutants and coverage    ea7d73d     n/a          n/a        n/a       n/a        n/a    n/a
 clock_route        detailed route, not clean      1abc76b     -70.3 (grt)  n/a        +5.0 (FF) 3 edges    3,093  see record
+clock_route r5     GDS, routed clean              3190429     -1.6 (gate)  n/a        +2.5 (FF) 1 edge     0      26,887
+clock_route r6     GDS, route with setup repair   cbef548     +4.2 (SS)    0          +2.5 (FF) 1 edge     0      26,888
+clock_route r8     GDS, after sign-off fixes      b45e0ca     -2.4 (SS)    n/a        +6.7 (FF) 3 edges    0      26,613
+clock_route r9     GDS, setup-aware hold repair   a9e6098     -1.1 (SS)    n/a        +6.7 (FF) 3 edges    0      26,614
+signoff r5         whole sign-off run, stopped    12011a6     see record   n/a        record    n/a        n/a    n/a
+signoff r8         whole sign-off run             c119462     -0.7 (SS)    -0.7       record    n/a        record n/a
+signoff r9         whole sign-off run             a9e6098     see record   n/a        record    n/a        record n/a
 ================== ============================== =========== ============ ========== ========= ========== ====== ============
 
-Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Clock trees, routing and finishing (clock_route.rst).
+Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst).

@@ -39,3 +39,62 @@ Global route started with 7,500 gcell edges over capacity. Full capacity on M5 a
 Detailed route was started with that residual overflow and ended after 4 rounds with 3,093 violations (about 33 opens), mostly at the east edge (x 160 to 177 um) and at the west reorder channel (x 10 to 20 um): more nets than tracks beside the pins. The vault pins stand 2 tracks apart on M4 and M6 as a centred group in each slot, and the reorder pairs stand flush against the west edge. The GDS merged (fakeram and fakeregfile cells empty), but extraction refused the faults, so there is no extracted timing.
 
 Next: spread each slot's pins over its whole slot or use 3 tracks on M4, move the reorder pairs off the west edge, repair with a smaller hold margin at global route, re-hang the taps after the last hold repair, and measure the shift mode (not run).
+
+Second pass, routed clean
+-------------------------
+
+Run r5: the whole flow from synthesis to GDS (``make flow final routed-picture FLOW_BUILD=build/flow_r5``, 8 threads, 22 minutes, 16 of them in the clock-tree stage) on the frozen RTL of commit 61b987f with the scripts of commit 3190429. Run r6 repeats its detailed route and finishing with the setup repair on the routed database of commit cbef548 (``make route final`` from r5's global route). Figures are the flow's own reports: placement parasitics up to global route, then extraction of the routed wires, one corner per session.
+
+Changes since the first pass: the vault pins spread over each slot, both reorder macros of a pair facing east with their channel kept clear, a setup repair after placement, the clk_shift pin and the three root muxes at the middle of the west edge, clock wires on M5 and above with their own resistance, free delay cells for hold repair, scan chains kept together behind each clock gate, scan_en left free in the layout flow, hold repair in both modes after the tree, and setup and hold repair on the routed database.
+
+==================================== ================ ================ =============== ========
+Figure                               Placed           After the tree   Routed (r6)     Limit
+==================================== ================ ================ =============== ========
+clk_core worst setup, SS             +22.0            -12.0            +4.2            0
+clk_core worst hold, FF              n/a              -0.6             +2.5            0
+clk_core mean / worst insertion, SS  n/a              369.0/399.2      367.3/402.2     380 ps
+clk_core skew, SS                    n/a              56.8             64.4            60 ps
+clk_link against clk_core, SS        n/a              -10.5            -16.7           60 ps
+clk_reg against clk_core, SS         n/a              -28.3            -40.4           60 ps
+flit offset range, SS (plan -45)     n/a              -52.6/-19.0      -60.4/-29.7     15 ps
+cells                                138,330          155,178          160,468         172,000
+hold buffers, share of cell area     n/a              3.56%            4.85%           7%
+SLVT share of cells                  n/a              6.2%             7.6%            28%
+==================================== ================ ================ =============== ========
+
+At FF the routed clk_core insertion is 240.4/265.1 ps with 50.9 ps of skew, and setup +115.0 ps. The pointer, reorder read and reorder write offsets lie within 15 ps of plan at SS and FF; the flit group does not (-41.1 to -26.6 ps at FF against a plan of -26).
+
+The hold repair of mode shift after the tree mended 235 endpoints with 2,073 buffers (-51.4 to +4.0 ps) and left setup at -12.0 ps. Global route ended 1 edge over the adjusted capacity by 1 track, with no edge short of tracks. Detailed route closed without violations in 46 s. On the extracted layout the repair found 25 setup endpoints under its 10 ps margin, resized 15 cells and took them to +5.0 ps, then mended 52 hold endpoints with 538 buffers (-22.5 to +10.0 ps at FF); the route of those changes closed without violations. The routed gate of r6 reads clk_core +2.0 ps setup and +10.6 ps hold with both corners loaded, no unrouted net and no router violation. The scan shift simulation through all 40 chains and the four-state reset simulation pass on r5's final netlist.
+
+The clock reports of the first pass and of run r2 timed the routed layout without its wires, because the extracted parasitics were never read back into timing. They gave 275 ps of clk_core insertion at SS where the tree has about 400, and the route stage's hold repair had been justified by that gap. Those figures are void; the reports now read the parasitics back and read the constraints after them.
+
+Open. The clk_core insertion at SS is 22 ps over its limit and its skew 4 ps over, the flit offsets spread 30 ps across the eight banks, and the latest flops (east corners, 12 buffer levels from the west-edge root) set the insertion. The flit clock pins hang on taps that the estimate after the tree put 25 ps late for banks 2 and 3, and no later stage moves them.
+
+Third pass, after the first sign-off run
+----------------------------------------
+
+The first whole sign-off run (r5, runs/signoff.rst) failed three checks on the layout: a port without a buffer (clk_shift, which the flow does not buffer because case analysis holds it in mode func, and scan_in[39], whose buffer a timing repair had removed), a crossing (scan_out[31] taken for a qualified FIFO crossing), and static drop (6.0% on VDD and 7.0% on VSS). Commit 600eb6c puts a buffer at the clk_shift pin before the tree and keeps the scan port buffers from repair. Run r7 stopped at scan stitching, because a cell that is kept takes no new connection (ODB-0369), and commit b45e0ca marks the buffers once their supply pins are joined. Commit b45e0ca also halves the pitch of the M8 and M9 straps, which carry no signals, and the feed points of the drop analysis now lie along the strap under each bump pad.
+
+Run r8: the whole flow at commit b45e0ca (``make flow final routed-picture route-report gate-routed FLOW_BUILD=build/flow_r8``, 8 threads, 25 minutes with a sign-off run beside it).
+
+==================================== ============ ============ ===========
+Figure                               r6           r8           Limit
+==================================== ============ ============ ===========
+placed clk_core worst setup, SS      +22.0        +29.1        -34
+routed clk_core setup, SS, report    +4.2         -2.4         0
+routed clk_core setup, gate          +2.0         +0.4         0
+routed clk_core hold, FF, report     +2.5         +6.7         0
+clk_core worst insertion, SS         402.2        408.0        380 ps
+clk_core skew, SS                    64.4         63.3         60 ps
+offset groups off plan, SS           flit         three        none
+global route, edges over             1            3            10
+router violations                    0            0            0
+cells after routing                  160,468      157,402      172,000
+hold buffers, share of cell area     4.85%        4.03%        7%
+==================================== ============ ============ ===========
+
+The routed repair of r8 found 715 endpoints under its 10 ps setup margin (worst -15.3 ps), resized 212 cells, and then mended 57 hold endpoints with 638 buffers. The report and the gate time clk_core at SS 3 ps apart on the same layout: the report loads the slow corner alone, the gate both corners.
+
+In r8 the three groups off plan are the pointer, reorder read and reorder write taps. The scheduled offsets move between the tree and the routed layout. At the end of the tree stage every SRAM clock pin of r8 lay within 13 ps of its plan by the estimate. Routed, the reorder read and write pins came out up to 24 ps early and the pointer pins 15.5 ps, where in r6 only the flit pins had moved. The offsets are hung once, by estimate, and nothing hangs them again on the routed wires; a tap change on the routed database is the next step for them.
+
+The sign-off run on r8 missed setup by 0.7 ps at one endpoint (vault8_rsp_data[111] into a crossbar port slot), where the routed gate read +0.4 ps. On r8 the routed hold repair had resized 1,092 cells after the setup repair and given back most of its 10 ps margin. Commit a9e6098 holds the hold repair to the setup margin and runs the setup repair once more after it. Run r9 repeats r8's detailed route and finishing with it (``make route final`` from r8's global route): the routed gate reads clk_core setup +4.6 ps and hold +2.8 ps, against +0.4 and +2.8 on r8, with 639 hold buffers as before. The second setup pass changed nothing, also when allowed 20% more area for 1% of the period in a trial that was not kept (run r10). The clock trees and offsets of r9 are those of r8.

@@ -1,0 +1,75 @@
+Sign-off
+========
+
+The sign-off command is run whole on a routed layout (``signoff run signoff/sbs.toml -D build=BUILD -j 2 --out OUT``), from a checkout without the specification's lock folder, so the lock check passes or reads N/A there and is run in CI. Two jobs at a time keep a run within the machine's memory beside a layout run.
+
+First run, r5
+-------------
+
+Layout of run r5 (runs/clock_route.rst, RTL of commit 61b987f, flow of commit 3190429), configuration of commit 12011a6. The run was stopped after 100 minutes, once the layout run r8 that answers its findings had finished and a second sign-off run needed the memory. Its routing, drc, gatesim and mutant groups had not reported by then; they are judged in the second run.
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+size         pass       2 of 2
+placement    pass       4 of 4
+structure    pass       7 of 7, with 20 constant outputs and 52 unread inputs listed under [[allow]]
+design       pass       14 of 14
+equiv        pass       6 of 6, compared with scan_en and test_mode at 0 and the scan outputs left out
+grid         pass       7 of 7
+crossings    fail       10 of 11
+power        pass       5 of 5, 277 mW in the block
+lvs          pass       7 of 7, metal and vias traced to the cells' pins (no device extraction for ASAP7)
+ir           fail       0 of 2, 6.00% on VDD and 7.02% on VSS against 3%
+electrical   fail       12 of 13
+parasitics   pass       3 of 3
+macros       pass       15 of 15
+slack        pass       36 of 36, setup and hold in both modes at the slow and fast corners
+corners      pass       11 of 11
+rtl          pass       6 of 6
+bench        pass       18 of 18
+coverage     pass       3 of 3
+============ ========== ===================================================================================
+
+Findings and fixes::
+
+    FAIL  crossings    10 of 11 items passed
+            fail qualified/g_link[*].u_link.u_ingress.u_fifo.g_entry[*].value: scan_out[31] takes
+            g_link[*].u_link.u_ingress.u_fifo.g_entry[*].value with no select, enable or clock gate that
+            follows from a listed synchroniser out of clk_link
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.999 % (at most 3), 42 mV at g_link[3].u_link.u_reorder.u_sram_low.u_macro
+            fail drop/VSS: 7.0234 % (at most 3), 49.2 mV at g_link[3].u_link.u_reorder.u_sram_low.u_macro
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: clk_shift, scan_in[39]
+
+* Crossings. Chain 31 ends on an ingress FIFO word, and its scan output is timed against clk_core in mode func, so the check took that path for one of the FIFO's qualified crossings. The qualified entries now name their destinations inside their own unit, and the scan outputs stay under the entry for the scan ports (commit 600eb6c).
+* Port buffers. Case analysis holds clk_shift in mode func, so the flow's port buffering passed it by and the pin drove the three root muxes directly. scan_in[39] had lost its buffer to a timing repair, which may remove a buffer it has not been told to keep. clk_shift now gets a buffer at its pin before the tree, and the scan port buffers are kept (commits 600eb6c and b45e0ca).
+* Static drop. The average drop was already 21.7 mV (3.1%), and even the cells nearest a feed point dropped 10.9 mV, so the drop begins at the feed points and the upper grid rather than at one macro. The block draws 277 mW, about 4 W/mm2, where the plan assumed 86 mW. A bump was one point on one M9 strap. Each bump now feeds the M9 strap of its net under its 16 um pad at nine points 2 um apart, and the M8 and M9 straps, which carry no signals, stand at half their pitch (commit b45e0ca, feed points of commit c119462).
+
+The power figure comes from the command's own activity run of the bench, with every macro at its specification figure (45.6 mW together).
+
+Second run, r8
+--------------
+
+Layout of run r8 (flow of commit b45e0ca), configuration and feed points of commit c119462. The run was killed by the kernel for want of memory after 72 minutes (the command held 11.7 GB, with a second sign-off run and a CI run beside it), so its drc, routing, gatesim, mutant and goal groups did not report. Every group that did report passed but one:
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+crossings    pass       11 of 11
+electrical   pass       13 of 13; clk_shift and every scan input now meet a buffer
+ir           pass       2 of 2, 2.03% on VDD and 2.48% on VSS (worst 14.2 and 17.4 mV, average 3.3 and 3.7 mV)
+slack        fail       35 of 36
+others       pass       size, structure, design, placement, equiv, grid, lvs, rtl, parasitics, corners,
+                        macros, power, bench, coverage
+============ ========== ===================================================================================
+
+::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000714 ns (at least 0), vault8_rsp_data[111] to
+            u_response_xbar.g_port[8].g_slot[1].value[111]$_DFF_P_/D; 1 of 88065 endpoints miss,
+            by 0.000714 ns in all
+
+The drop fell from 6.0% and 7.0% to 2.0% and 2.5%, with the average from 21.7 to 3.3 mV, once the feed points covered each pad and M8 and M9 had twice the straps. The setup miss is the last of a group of vault response inputs into the crossbar port slots, whose input budget of 340 ps leaves the rest of the 678 ps period, less setup, uncertainty and the early clock of the capturing flops, for the wire and buffers inside the block; the routed hold repair had given back the setup margin there. Commit a9e6098 keeps the margin through hold repair (run r9, runs/clock_route.rst).
