@@ -73,3 +73,27 @@ others       pass       size, structure, design, placement, equiv, grid, lvs, rt
             by 0.000714 ns in all
 
 The drop fell from 6.0% and 7.0% to 2.0% and 2.5%, with the average from 21.7 to 3.3 mV, once the feed points covered each pad and M8 and M9 had twice the straps. The setup miss is the last of a group of vault response inputs into the crossbar port slots, whose input budget of 340 ps leaves the rest of the 678 ps period, less setup, uncertainty and the early clock of the capturing flops, for the wire and buffers inside the block; the routed hold repair had given back the setup margin there. Commit a9e6098 keeps the margin through hold repair (run r9, runs/clock_route.rst).
+
+Third run, r9
+-------------
+
+Layout of run r9 (flow of commit a9e6098, routed ECO with the setup margin kept through hold repair), configuration of commit c119462. The run is recorded here as it stood after 130 minutes, when the work of this pass had to be handed in: its drc, mutant and goal groups were still running and have no verdict here, so the run has no final verdict either. Every group that reported passed:
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+slack        pass       36 of 36, setup and hold in both modes at the slow and fast corners
+electrical   pass       13 of 13
+crossings    pass       11 of 11
+ir           pass       2 of 2, 2.03% on VDD and 2.48% on VSS
+gatesim      pass       24 of 24, the bench on the final netlist
+routing      pass       6 of 6
+lvs          pass       7 of 7, metal and vias traced to the cells' pins (no device extraction for ASAP7)
+others       pass       lock (N/A here), size, design, structure, placement, equiv, grid, rtl, parasitics,
+                        corners, macros, power, bench, coverage
+drc          not judged still running
+mutants      not judged still running; 25 of 30 general at commit 3190429 with the same bench and RTL
+goals        not judged still running
+============ ========== ===================================================================================
+
+Not signed off. The drc group has not yet passed on any layout of this design; the mutant group is expected to stay below its bar (signoff/pending), which leaves the verdict at best SIGNOFF OPEN. The own checks of make signoff fail on clk_core insertion, skew and the SRAM offsets of this layout, as signoff/pending lists.
