@@ -1,5 +1,5 @@
 # The constraints of a mode as the routed layout resolves them, so that the port budgets name their reference
-# pins rather than the helper that finds them.
+# pins rather than the procedure that finds them.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
