@@ -96,19 +96,19 @@ The plan was reviewed before design work by reading concrete cases through it. E
      - A core reset frees every tag while the link layer waits for answers to requests that it sent; the next response is taken for the oldest lost request and all later ones shift.
      - serious
      - Each link keeps its count of accepted, unanswered requests in clk_link and answers each with a single-flit errored response, in order, before any new response.
-     - ``test=reset_core`` checks one response per accepted request, in order, with the errored ones where the reset lost them.
+     - ``test=reset_core``, step with reads A and B of link 0 held at their vaults through a core reset, then read C (run record Review cases).
    * - R18
      - Link credits have no start value: after a link reset alone the link layer may hold 22 credits against a 16-entry FIFO, or none.
      - serious
      - rst_link_n resets the link layer's credit logic too; both senders start at zero; each receiver pulses one credit per free entry once both FIFO halves are ready.
-     - ``test=reset_link`` counts 16 credits after the reset and checks that no flit arrives without a credit.
+     - ``test=reset_link``, step with a link reset behind 10 flits in the ingress buffer of link 0, 6 request credits and response credits held (run record Review cases).
    * - R19
      - An idle link during a core reset: the flush drops flits up to the next last flag, so the first whole packet after the reset is lost, and packets sent during the reset too.
      - serious
      - Flush once; drop a tail only if a packet was open at the flush; keep later flits for the core.
-     - ``test=reset_core`` sends packets during and just after the reset and checks that each is delivered.
+     - ``test=reset_core``, step with link 0 idle with 16 credits through a core reset, one packet in the reset and one after it (run record Review cases).
    * - R20
      - A 4-flit packet in banks 0, 1, 2, 1: flit 3's write in cycle 5 meets flit 1's read of bank 1, so flit 1 leaves at cycle 11, not 10.
      - minor
      - The next tail also avoids the bank of the previous flit of the same packet.
-     - ``test=latency`` with 4-flit packets into idle and busy queues checks the cadence.
+     - Assertion ``sbs_next_tail_check``, bound into sbs_enqueue in all 12 RTL runs of the simulator (``make sim``), checks both exclusions at every allocation. With the exclusion removed, ``test=workload`` and ``test=backpressure`` reach the 0, 1, 2, 1 case itself and ``test=latency`` only shorter repeats. The ports alone cannot show it (run record Review cases).

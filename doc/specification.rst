@@ -72,7 +72,7 @@ Bits     Field
 [31:20]  0
 ======== ==============================================
 
-Next-tail rule. The next tail of a vault is never in the bank that the vault writes in the same cycle, nor in the bank of the previous flit of the same packet. The first part keeps a packet from conflicting with its own header's read (design review R3). The second keeps a four-flit packet from blocking its own read: without it the banks 0, 1, 2, 1 are legal, flit 3's write in cycle 5 lands on flit 1's read of bank 1 in the same cycle, and flit 1 slips by a cycle. Within these exclusions, the allocator spreads tails over the banks with the most free slots ready.
+Next-tail rule. The next tail of a vault is never in the bank that the vault writes in the same cycle, nor in the bank of the previous flit of the same packet. The first part keeps a packet from conflicting with its own header's read (design review R3). The second keeps a four-flit packet from blocking its own read: without it the banks 0, 1, 2, 1 are legal, flit 3's write in cycle 5 lands on flit 1's read of bank 1 in the same cycle, and flit 1 slips by a cycle. Within these exclusions, the allocator takes the first bank whose free-slot prefetch entry for the link is valid, counting upward from a start bank and wrapping from bank 7 to bank 0. The start bank is a free-running cycle counter plus twice the link number, modulo 8, and the number of free slots in a bank is not weighed.
 
 Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when no allowed bank has a free slot ready.
 

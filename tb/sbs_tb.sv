@@ -525,6 +525,15 @@ module sbs_tb;
         state.outstanding--;
       end
       state.occupancy++;
+
+      // credits granted before a cut in depth are still good, so the largest depth since the reset counts
+      if (state.depth > state.capacity) begin
+        state.capacity = state.depth;
+      end
+      if (state.occupancy > state.capacity) begin
+        fail($sformatf("link %0d: receive buffer overflow, %0d flits in %0d entries", link, state.occupancy,
+                       state.capacity));
+      end
       state.tx_flits++;
       state.last_tx_ps = now;
       total_response_flits++;
@@ -1662,6 +1671,82 @@ module sbs_tb;
     check_counters();
   endtask
 
+  task automatic held_through_core_reset();
+    request_record first;
+    request_record second;
+    request_record third;
+    longint answers;
+    longint errored;
+    int cycles;
+    int held[2] = '{6, 13};
+    foreach (held[index]) begin
+      vaults[held[index]].ready_mode = READY_RANDOM;
+      vaults[held[index]].ready_percent = 0;
+    end
+    first = send_packet(0, 1, held[0], 0, 0);
+    second = send_packet(0, 1, held[1], 0, 0);
+    cycles = 0;
+    while (!(vault_req_valid[held[0]] && vault_req_valid[held[1]]) && cycles < 400) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!(vault_req_valid[held[0]] && vault_req_valid[held[1]])) begin
+      fail($sformatf("link 0: reads %0d and %0d did not reach the ports of vaults %0d and %0d", first.id, second.id,
+                     held[0], held[1]));
+    end
+    repeat (20) @(posedge clk_core);
+    answers = sb.responses_seen[0];
+    errored = sb.errored_seen[0];
+    reset_pulse(1'b1, 1'b0, 1'b0, 20_000);
+    foreach (held[index]) begin
+      vaults[held[index]].ready_mode = READY_ALWAYS;
+      vaults[held[index]].ready_percent = 100;
+    end
+    repeat (40) @(posedge clk_core);
+    third = send_packet(0, 1, 2, 0, 0);
+    wait_answered(third, 2000);
+    repeat (400) @(posedge clk_core);
+    step($sformatf("link 0 after the core reset: %0d responses, %0d errored; read A answer %0d error %b, read B answer %0d error %b, read C answer %0d error %b",
+                   sb.responses_seen[0] - answers, sb.errored_seen[0] - errored, first.answer_number, first.errored,
+                   second.answer_number, second.errored, third.answer_number, third.errored));
+    if (first.delivered || second.delivered || !first.errored || !second.errored || !third.delivered
+        || !third.answered || third.errored || second.answer_number != first.answer_number + 1
+        || third.answer_number != second.answer_number + 1 || sb.responses_seen[0] - answers != 3
+        || sb.errored_seen[0] - errored != 2) begin
+      fail($sformatf("link 0: reads %0d and %0d held at their vaults through a core reset and read %0d after it gave %0d responses (%0d errored), expected errored A, errored B, then C",
+                     first.id, second.id, third.id, sb.responses_seen[0] - answers, sb.errored_seen[0] - errored));
+    end
+  endtask
+
+  task automatic idle_link_core_reset();
+    request_record during;
+    request_record after;
+    longint answers;
+    longint errored;
+    if (links[0].credits != CREDITS || links[0].busy()) begin
+      fail($sformatf("link 0 holds %0d request credits before the idle core reset, expected 16", links[0].credits));
+    end
+    answers = sb.responses_seen[0];
+    errored = sb.errored_seen[0];
+    assert_resets(1'b1, 1'b0, 1'b0);
+
+    // the link side has seen the reset and flushed by now
+    wait_until_ps(core_fall_ps + 12_000);
+    during = send_packet(0, 2, 9, 0, 0);
+    wait_until_ps(core_fall_ps + 20_000);
+    release_resets(1'b1, 1'b0, 1'b0);
+    after = send_packet(0, 3, 14, 0, 0);
+    drain(4000, 1'b1);
+    step($sformatf("link 0 idle through a core reset: packet %0d sent in the reset delivered %b error %b, packet %0d sent after it delivered %b error %b, %0d responses",
+                   during.id, during.delivered, during.errored, after.id, after.delivered, after.errored,
+                   sb.responses_seen[0] - answers));
+    if (!during.delivered || !during.answered || during.errored || !after.delivered || !after.answered
+        || after.errored || sb.responses_seen[0] - answers != 2 || sb.errored_seen[0] - errored != 0) begin
+      fail($sformatf("link 0: packets %0d (in the core reset) and %0d (after it) on an idle link gave %0d responses (%0d errored), expected 2 normal responses",
+                     during.id, after.id, sb.responses_seen[0] - answers, sb.errored_seen[0] - errored));
+    end
+  endtask
+
   task automatic test_reset_core();
     longint edge_ps;
     longint hold_ps;
@@ -1720,6 +1805,10 @@ module sbs_tb;
     cut_by_flush();
     step("a 6-flit packet on link 3 cut at its 4th flit and a core reset before its response");
     cut_request_count();
+    step("reads A and B of link 0 held at their vaults through a core reset, then read C");
+    held_through_core_reset();
+    step("link 0 idle with 16 credits through a core reset: one packet in the reset and one after it");
+    idle_link_core_reset();
 
     if (sb.completion_count == 0 || sb.errored_count < 24 || sb.during_reset_delivered == 0) begin
       fail($sformatf("core resets met %0d partly sent responses, made %0d errored responses and delivered %0d packets sent during a reset; each case must occur",
@@ -1730,6 +1819,61 @@ module sbs_tb;
     check_register(limit_address(1), 32'd16, 32'h3F, "TAG_LIMIT 1 after core resets");
     check_register(limit_address(2), 32'd20, 32'h3F, "TAG_LIMIT 2 after core resets");
     check_register(limit_address(3), 32'd32, 32'h3F, "TAG_LIMIT 3 after core resets");
+  endtask
+
+  task automatic credits_after_link_reset();
+    request_record first;
+    request_record later;
+    longint sent;
+    int cycles;
+    register_write(limit_address(0), 32'd1);
+    hold_responses(1'b1);
+    first = send_packet(0, 1, 4, 0, 0);
+    wait_outstanding(0, 1, 1000);
+
+    // the next header waits for a tag, so these 10 flits stay in the ingress buffer
+    for (int index = 0; index < 5; index++) begin
+      void'(send_packet(0, 2, 5 + index, 0, 0));
+    end
+    cycles = 0;
+    while (links[0].busy() && cycles < 400) begin
+      @(posedge clk_link);
+      cycles++;
+    end
+    repeat (100) @(posedge clk_link);
+    step($sformatf("link 0 before the link reset: %0d request credits held, %0d response credits granted",
+                   links[0].credits, links[0].outstanding));
+    if (links[0].credits != CREDITS - 10 || links[0].outstanding == 0) begin
+      fail($sformatf("link 0: %0d request and %0d response credits held before the link reset, expected 6 and some",
+                     links[0].credits, links[0].outstanding));
+    end
+
+    links[0].grant_hold = 1'b1;
+    reset_pulse(1'b0, 1'b1, 1'b0, 20_000);
+    if (links[0].credits != 0 || links[0].credits_received != 0 || links[0].outstanding != 0) begin
+      fail($sformatf("link 0 model holds %0d request and %0d response credits after the link reset, expected 0",
+                     links[0].credits, links[0].outstanding));
+    end
+    register_write(limit_address(0), 32'd32);
+    wait_credits("after a link reset with 10 flits in the buffer and 6 credits held");
+    step($sformatf("link 0 after the link reset: %0d request credits received", links[0].credits_received));
+
+    // no response credit yet, so the response must wait at the block
+    hold_responses(1'b0);
+    sent = links[0].tx_flits;
+    later = send_packet(0, 2, 10, 0, 0);
+    repeat (600) @(posedge clk_core);
+    if (!later.delivered || later.answered || links[0].tx_flits != sent) begin
+      fail($sformatf("link 0: %0d response flits sent after the link reset before any response credit (packet %0d delivered %b)",
+                     links[0].tx_flits - sent, later.id, later.delivered));
+    end
+    links[0].grant_hold = 1'b0;
+    drain(6000, 1'b1);
+    if (!later.answered || later.errored) begin
+      fail($sformatf("link 0: packet %0d after the link reset answered %b, errored %b", later.id, later.answered,
+                     later.errored));
+    end
+    check_register(REG_STATUS, STATUS_RUNNING, 32'h1FF, "STATUS after the link reset with a full ingress buffer");
   endtask
 
   task automatic test_reset_link();
@@ -1811,6 +1955,9 @@ module sbs_tb;
     end
     hold_responses(1'b0);
     drain(20000, 1'b1);
+
+    step("a link reset with 10 flits in the ingress buffer of link 0, 6 request credits and response credits held");
+    credits_after_link_reset();
   endtask
 
   task automatic test_reset_reg();

@@ -141,6 +141,7 @@ package sbs_tb_pkg;
     bit during_core_reset;
     bit orphan;
     int tx_index;
+    int answer_number;
 
     function new(int id_value, int link_value);
       id = id_value;
@@ -170,6 +171,7 @@ package sbs_tb_pkg;
       during_core_reset = 1'b0;
       orphan = 1'b0;
       tx_index = 0;
+      answer_number = 0;
     endfunction
 
     function logic [31:0] address();
@@ -222,6 +224,7 @@ package sbs_tb_pkg;
     int source_vault;
     longint start_cycle;
     int depth;
+    int capacity;
     int occupancy;
     int outstanding;
     int drain_period;
@@ -251,6 +254,7 @@ package sbs_tb_pkg;
       source_vault = -1;
       start_cycle = 0;
       depth = 16;
+      capacity = 16;
       occupancy = 0;
       outstanding = 0;
       drain_period = 1;
@@ -276,6 +280,7 @@ package sbs_tb_pkg;
     endfunction
 
     function void reset_response_side();
+      capacity = depth;
       occupancy = 0;
       outstanding = 0;
       drain_count = 0;
@@ -412,6 +417,7 @@ package sbs_tb_pkg;
     longint responses_seen[LINKS];
     longint errored_seen[LINKS];
     int last_accepted_id[LINKS];
+    int answers_given[LINKS];
 
     function new(bit [63:0] seed);
       random = new(seed);
@@ -447,6 +453,7 @@ package sbs_tb_pkg;
         responses_seen[link] = 0;
         errored_seen[link] = 0;
         last_accepted_id[link] = 0;
+        answers_given[link] = 0;
         for (int tag = 0; tag < TAGS; tag++) begin
           tag_busy[link][tag] = 1'b0;
         end
@@ -845,6 +852,8 @@ package sbs_tb_pkg;
     endfunction
 
     function void answered_done(int link, request_record record);
+      answers_given[link]++;
+      record.answer_number = answers_given[link];
       if (record.unread_counted && answered_unread[link] > 0) begin
         answered_unread[link]--;
       end
