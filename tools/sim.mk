@@ -7,13 +7,17 @@ SIM_ONLY ?=
 SIM_FILES := $(SIM_DIR)/files.f
 SIM_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv)
 
+# Checks bound into RTL modules stay out of design.json, because its bench also runs on flat netlists.
+SIM_CHECKS := tb/sbs_next_tail_check.sv
+
 SIM_LIST = python3 -c "import functools, json, sys; print('\\n'.join(functools.reduce(lambda value, key: value[key], sys.argv[1:], json.load(open('design.json')))))"
 
-$(SIM_FILES): design.json
+$(SIM_FILES): design.json $(SIM_CHECKS)
 	mkdir -p $(SIM_DIR)
 	$(SIM_LIST) files > $@
 	printf '%s\n' $(SIM_MODELS) >> $@
 	$(SIM_LIST) bench files >> $@
+	printf '%s\n' $(SIM_CHECKS) >> $@
 
 # A run passes only when Poppy exits 0 and the log ends in BENCH PASS.
 # Verilator's random start (+verilator+seed+N) becomes Poppy's own random two-state start of the block.
