@@ -1,6 +1,7 @@
-# setup and hold repair on the routed layout
+# setup and hold repair on the routed layout, and in a second pass the SRAM clock taps before it
 # Timing is measured again on extracted parasitics in both modes and mended with the least change: setup
-# first, then hold, with new and resized cells legalized and their nets routed again.
+# first, then hold, with new and resized cells legalized and their nets routed again. The taps are set on the
+# second pass (ROUTE_TAPS = 1), once the first pass's repairs, which move them too, are routed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SBS_HOME)/flow/modes.tcl
 read_both_corners
@@ -18,13 +19,18 @@ load_modes $spef
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# repair, with the placement of every cell noted before it
+# the placement of every cell noted before the changes
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+if {$::env(ROUTE_TAPS)} {
+    source $::env(SBS_HOME)/flow/route_taps.tcl
+}
+
+# repair
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again -verbose
 # Hold repair resized a thousand cells on one layout and gave back the setup margin, so it keeps that margin
 # too, and setup is mended once more after it.
