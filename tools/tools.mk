@@ -105,16 +105,21 @@ $(FLOW_REPORTS)/grt_clocks_ss.txt: $(ORFS_RESULTS)/5_1_grt.odb flow/report_clock
 
 # detailed route and filler cells
 # The violation count is written whether or not the route closes, and a route with violations is moved aside.
-# The hold repair on extracted parasitics runs between detailed route and fill, and routes its changes.
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_keep.tcl flow/route_eco.tcl flow/modes.tcl
+# Between detailed route and fill, timing is repaired on extracted parasitics, then the SRAM clock taps are set
+# again and timing repaired once more, and each pass routes its changes.
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_keep.tcl flow/route_eco.tcl flow/route_taps.tcl \
+		flow/modes.tcl flow/offsets.tcl
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) BOTH_CORNERS=1 do-5_2_route && \
-	$(ORFS) BOTH_CORNERS=1 run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	$(ORFS) BOTH_CORNERS=1 ROUTE_TAPS=0 run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 		> $(ORFS_LOGS)/5_2_route_eco.out 2>&1 && \
+	$(ORFS) BOTH_CORNERS=1 ROUTE_TAPS=1 run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_taps \
+		> $(ORFS_LOGS)/5_2_route_taps.out 2>&1 && \
 	$(ORFS) BOTH_CORNERS=1 do-5_3_fillcell do-5_route do-5_route.sdc; status=$$?; \
 	{ grep -E "DRT-0199|DRT-9910" $(ORFS_LOGS)/5_2_route.log | tail -3; \
 		grep -E "^worst slack|RSZ-00(32|46)|^route eco|DRT-0199" $(ORFS_LOGS)/5_2_route_eco.out | tail -8; \
-		grep -A11 "^Viol/Layer" $(ORFS_LOGS)/5_2_route_eco.out | tail -12; \
+		grep -E "^worst slack|RSZ-00(32|46)|^route (eco|taps)|DRT-0199" $(ORFS_LOGS)/5_2_route_taps.out | tail -40; \
+		grep -A11 "^Viol/Layer" $(ORFS_LOGS)/5_2_route_taps.out | tail -12; \
 		echo "violations in the router's report: $$(grep -c "violation type" $(ORFS_REPORTS)/5_route_drc.rpt)"; } \
 		> $(FLOW_REPORTS)/route_drc.txt; \
 	cat $(FLOW_REPORTS)/route_drc.txt; test $$status -eq 0
