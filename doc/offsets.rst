@@ -18,4 +18,4 @@ reorder_write  wclk of the 8 reorder SRAMs            0        0        0       
 
 The plan's first values (+40 ps on the pointer SRAMs, -60 ps on the flit SRAMs, -40 ps on the reorder read clocks) were set before any path was placed. After the RTL changes of commit 4eef337 the pointer chase's first half has 22.4 ps and its second half 52.7 ps at placement, so the pointer offset is small; the loop registers (head, free-slot and reorder-valid registers) stay at zero offset because every loop has positive slack with ideal clocks.
 
-Achieved values are measured by the layout flow's clock report at each corner. Each must lie within 15 ps of its plan.
+The taps are hung after the tree by estimate, and hung again on the routed layout from extracted latencies at SS and FF (flow/route_taps.tcl), because repair and routing move them by up to 24 ps. Achieved values are measured by the layout flow's clock report at each corner. Each must lie within 15 ps of its plan.

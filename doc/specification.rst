@@ -74,7 +74,7 @@ Bits     Field
 
 Next-tail rule. The next tail of a vault is never in the bank that the vault writes in the same cycle, nor in the bank of the previous flit of the same packet. The first part keeps a packet from conflicting with its own header's read (design review R3). The second keeps a four-flit packet from blocking its own read: without it the banks 0, 1, 2, 1 are legal, flit 3's write in cycle 5 lands on flit 1's read of bank 1 in the same cycle, and flit 1 slips by a cycle. Within these exclusions, the allocator takes the first bank whose free-slot prefetch entry for the link is valid, counting upward from a start bank and wrapping from bank 7 to bank 0. The start bank is a free-running cycle counter plus twice the link number, modulo 8, and the number of free slots in a bank is not weighed.
 
-Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when no allowed bank has a free slot ready.
+Enqueue arbitration. Up to 4 flits move per cycle, one per link, into distinct vault queues and distinct banks. A vault is locked to a link from a header flit to its last flit, so packets stay whole in a vault's list. Links take turns by round robin. A flit waits when its vault is locked to another link, when another granted flit writes the same bank, or when its link had fewer than 4 free-slot prefetch entries ready over all banks in the cycle before (READY_SLOTS). Two banks at most are excluded, so a flit that is let through always finds a next tail among 4 ready entries.
 
 Dequeue pick. Each cycle the scheduler picks up to 4 vaults, at most one per bank, none whose head lies in a bank being written, only vaults with a non-empty list and a staging credit, and never a vault picked in the previous cycle. Each bank arbitrates among the vaults whose head it holds. Its priority starts at the first deep vault (a list of DEEP_FLITS = 8 flits or more, registered one cycle behind the count), in rotation order, and otherwise at the start of the rotation. The rotation is a round robin over the vaults whose start moves to the vault after the last one picked, in rotation order. It is computed from the registered picks, so a pick moves the start of the picks three cycles later. Deep lists are served first because a request at the back of a deep list otherwise holds its link's reorder head and stops the link's responses (see Run records, workload). The priority masks are registered, so the pick path gains no gate.
 
@@ -123,7 +123,7 @@ Tag loop. A link needs about 0.27 requests per clk_core cycle at full rate with 
 
 Staging size. A credit is held from the pick (cycle 3) until the cycle after the vault takes the flit from the port register (cycle 9 with a ready vault), 6 cycles. With STAGING_ENTRIES = S a vault can take at most (S + 1) / 6 flits per cycle. The uniform demand is 2.712 / 16 = 0.17 flits per cycle per vault, but a vault that catches up on a deep list needs its full rate of 0.5 (one flit every second cycle). S = 2 gives 0.5, the most that the pointer chase allows. S = 1 gives 0.33, and the workload then falls to 2.699 with a late data flit in the cadence check (design review R4).
 
-Bank load. At full rate 2.712 writes and 2.712 reads per cycle fall on 8 banks, which keeps each bank 68% busy. Bank conflicts therefore set the pace, and the next-tail allocator spreads tails so that the scheduler has choices.
+Bank load. At full rate 2.712 writes and 2.712 reads per cycle fall on 8 banks, which keeps each bank 68% busy. Bank conflicts therefore set the pace, and the allocator's rotating start bank spreads tails over the banks so that the scheduler has choices.
 
 Registers and counters
 ----------------------

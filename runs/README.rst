@@ -13,9 +13,10 @@ clock_route r5     GDS, routed clean              3190429     -1.6 (gate)  n/a  
 clock_route r6     GDS, route with setup repair   cbef548     +4.2 (SS)    0          +2.5 (FF) 1 edge     0      26,888
 clock_route r8     GDS, after sign-off fixes      b45e0ca     -2.4 (SS)    n/a        +6.7 (FF) 3 edges    0      26,613
 clock_route r9     GDS, setup-aware hold repair   a9e6098     -1.1 (SS)    n/a        +6.7 (FF) 3 edges    0      26,614
+clock_route r11    GDS, SRAM taps set after route 32f72f6     -1.1 (SS)    n/a        +6.4 (FF) 3 edges    0      26,617
 signoff r5         whole sign-off run, stopped    12011a6     see record   n/a        record    n/a        n/a    n/a
 signoff r8         whole sign-off run             c119462     -0.7 (SS)    -0.7       record    n/a        record n/a
 signoff r9         whole sign-off run, partial    a9e6098     pass         n/a        pass      n/a        open   n/a
 ================== ============================== =========== ============ ========== ========= ========== ====== ============
 
-Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst).
+Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Review cases R17 to R20 (review_cases.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst).

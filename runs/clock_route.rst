@@ -98,3 +98,28 @@ The routed repair of r8 found 715 endpoints under its 10 ps setup margin (worst 
 In r8 the three groups off plan are the pointer, reorder read and reorder write taps. The scheduled offsets move between the tree and the routed layout. At the end of the tree stage every SRAM clock pin of r8 lay within 13 ps of its plan by the estimate. Routed, the reorder read and write pins came out up to 24 ps early and the pointer pins 15.5 ps, where in r6 only the flit pins had moved. The offsets are hung once, by estimate, and nothing hangs them again on the routed wires; a tap change on the routed database is the next step for them.
 
 The sign-off run on r8 missed setup by 0.7 ps at one endpoint (vault8_rsp_data[111] into a crossbar port slot), where the routed gate read +0.4 ps. On r8 the routed hold repair had resized 1,092 cells after the setup repair and given back most of its 10 ps margin. Commit a9e6098 holds the hold repair to the setup margin and runs the setup repair once more after it. Run r9 repeats r8's detailed route and finishing with it (``make route final`` from r8's global route): the routed gate reads clk_core setup +4.6 ps and hold +2.8 ps, against +0.4 and +2.8 on r8, with 639 hold buffers as before. The second setup pass changed nothing, also when allowed 20% more area for 1% of the period in a trial that was not kept (run r10). The clock trees and offsets of r9 are those of r8.
+
+SRAM clock taps set again on the routed layout
+----------------------------------------------
+
+The offsets of r9 fail their check because the taps are chosen on estimated wires after the tree and every later stage moves them a little. Commit be7cc79 adds a second pass of the routed repair (flow/route_taps.tcl, run from flow/route_eco.tcl with ROUTE_TAPS = 1). It extracts the routed layout, measures each SRAM clock pin's latency at SS and FF against the mean clk_core latency over every 64th flop, and for a pin more than 8 ps off its plan tries the tap buffer in the other threshold voltages (same footprint, no new wires) and one more buffer in front of the pin (BUFx2 in SLVT, LVT, RVT or HB1xp67). Each try is timed and taken back, and the choice with the smallest worst miss at both corners is kept if it gains 3 ps. Setup and hold are then repaired again and the changes are routed.
+
+Run r11 starts from the routed database of r9, which has had the first repair pass, and runs the tap pass of commit 32f72f6, then fill, finish and GDS. The pass's own measurement at SS read a mean clk_core latency of 367.4 ps, against 367.6 ps in the clock report. It added a buffer in front of 17 of the 32 pins, none by a change of threshold voltage, and hold repair then added 33 hold buffers. The router closed with 0 violations.
+
+==================================== ============ ============ ===========
+Figure                               r9           r11          Limit
+==================================== ============ ============ ===========
+pointer offsets, worst off plan      -15.5 (SS)   +8.2 (SS)    15 ps
+flit offsets, worst off plan         -13.2 (FF)   -11.2 (FF)   15 ps
+reorder read, worst off plan         -23.9 (SS)   +12.6 (SS)   15 ps
+reorder write, worst off plan        -23.9 (SS)   -9.8 (FF)    15 ps
+routed clk_core setup, SS, report    -1.1         -1.1         0
+routed clk_core setup, gate          +4.6         +4.6         0
+routed hold, gate                    +2.8         +2.8         0
+clk_core worst insertion, SS         408.0        408.0        380 ps
+clk_core skew, SS                    63.3         63.3         60 ps
+cells after routing                  157,403      157,453      172,000
+hold buffers, share of cell area     4.04%        4.04%        7%
+==================================== ============ ============ ===========
+
+Every offset group lies within 15 ps of its plan at SS, TT and FF on r11 (own check, make signoff-checks), and the clk_core insertion and skew are unchanged, since the taps carry no flop. A clean build runs the same steps in the same order (detailed route, first repair pass, tap pass), but the tap pass's result on a clean build was not compared with r11 before the sign-off run on r11 started.
