@@ -122,4 +122,4 @@ cells after routing                  157,403      157,453      172,000
 hold buffers, share of cell area     4.04%        4.04%        7%
 ==================================== ============ ============ ===========
 
-Every offset group lies within 15 ps of its plan at SS, TT and FF on r11 (own check, make signoff-checks), and the clk_core insertion and skew are unchanged, since the taps carry no flop. A clean build runs the same steps in the same order (detailed route, first repair pass, tap pass), but the tap pass's result on a clean build was not compared with r11 before the sign-off run on r11 started.
+Every offset group lies within 15 ps of its plan at SS, TT and FF on r11 (own check, make signoff-checks), and the clk_core insertion and skew are unchanged, since the taps carry no flop. A clean build runs the same steps in the same order (detailed route, first repair pass, tap pass). The CI run on a clean clone of 32f72f6 (.ci/run, 50 minutes) made the same 17 tap changes and 33 hold buffers, and its final netlist is byte for byte that of r11, so r11 rebuilds from the committed files.
