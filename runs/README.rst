@@ -17,6 +17,7 @@ clock_route r11    GDS, SRAM taps set after route 32f72f6     -1.1 (SS)    n/a  
 signoff r5         whole sign-off run, stopped    12011a6     see record   n/a        record    n/a        n/a    n/a
 signoff r8         whole sign-off run             c119462     -0.7 (SS)    -0.7       record    n/a        record n/a
 signoff r9         whole sign-off run, partial    a9e6098     pass         n/a        pass      n/a        open   n/a
+signoff r11        three runs on one layout       32f72f6     +2.8 (SS)    n/a        +6.5 (FF) n/a        pass   n/a
 ================== ============================== =========== ============ ========== ========= ========== ====== ============
 
 Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Review cases R17 to R20 (review_cases.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst).

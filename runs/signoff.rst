@@ -91,9 +91,45 @@ routing      pass       6 of 6
 lvs          pass       7 of 7, metal and vias traced to the cells' pins (no device extraction for ASAP7)
 others       pass       lock (N/A here), size, design, structure, placement, equiv, grid, rtl, parasitics,
                         corners, macros, power, bench, coverage
-drc          not judged still running
+drc          pass       3 of 3 after 10,878 s, on 141 of the die's 703 windows
 mutants      not judged still running; 25 of 30 general at commit 3190429 with the same bench and RTL
 goals        not judged still running
 ============ ========== ===================================================================================
 
-Not signed off. The drc group has not yet passed on any layout of this design; the mutant group is expected to stay below its bar (signoff/pending), which leaves the verdict at best SIGNOFF OPEN. The own checks of make signoff fail on clk_core insertion, skew and the SRAM offsets of this layout, as signoff/pending lists.
+Not signed off. The run went on after it was first recorded, and its drc group passed at 10,878 s, the first drc verdict on a layout of this design. The session ended before the mutant and goal groups reported, so the run has no final verdict. The mutant group was expected to stay below its bar (signoff/pending), which leaves the verdict at best SIGNOFF OPEN. The own checks of make signoff fail on clk_core insertion, skew and the SRAM offsets of this layout, as signoff/pending lists.
+
+Fourth run, r11
+---------------
+
+Layout of run r11 (route stage of commit 32f72f6, with the SRAM clock taps set again on the routed layout), bench of commit de5c7be with the directed steps for review cases R17 to R19, configuration of commit c119462. The whole run was started with ``signoff run signoff/sbs.toml -D build=build/flow_r11 -j 3 --out build/signoff-r11``. Its drc and mutant groups run last and were far behind the rest at this point, so they were also run on the same layout and tree in a run of their own (``--only drc,mutants,goals -j 6 --out build/signoff-r11-rest``). The goal group reads the bench's figures and can't be judged in a run without the bench group (it reported ERROR there, "this run measured no figure"), so it was run with the bench group (``--only bench,goals --out build/signoff-r11-goals``).
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+slack        pass       36 of 36, worst setup +2.8 ps (func, SS), worst hold +6.5 ps (func, FF), +7.0 ps
+                        (shift, FF)
+electrical   pass       13 of 13
+crossings    pass       11 of 11
+ir           pass       2 of 2, worst drop 14.2 mV on VDD and 17.4 mV on VSS (2.03% and 2.48%)
+gatesim      pass       24 of 24, the bench on the final netlist
+routing      pass       6 of 6
+lvs          pass       7 of 7, metal and vias traced to the cells' pins (no device extraction for ASAP7)
+bench        pass       18 of 18, with the new directed reset steps
+drc          pass       3 of 3, on 141 of the die's 703 windows (run of its own, 1,443 s)
+mutants      open       25 of 30 general (bar 26), 17 of 20 control (bar 14), as signoff/pending lists
+goals        pass       4 of 4, 2.712 and 2.709 flits per cycle, latency 9 and 8 cycles
+others       pass       lock, size, design, structure, placement, equiv, grid, rtl, parasitics, corners,
+                        macros, power, coverage
+============ ========== ===================================================================================
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 1334 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1443 s
+            note: the deck ran on 141 of the die's 703 windows; --seed draws others
+            note: 134894 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_req_flits_per_cycle=2.712 bench_rsp_flits_per_cycle=2.709 bench_req_latency_cycles=9 bench_rsp_latency_cycles=8
+
+Not signed off. Every group that failed is on the open list, which puts the layout at SIGNOFF OPEN, but that verdict comes from three runs on one layout and tree, not from one. The drc deck was run on a fifth of the die's windows, as the command draws them, and the markers of 14 rules that stock blocks also break were left unjudged by the command. The mutant survivors are the five of the earlier record (runs/mutants.rst), and the new reset steps catch none of them. The own checks of make signoff pass on r11 except clk_core insertion (408.0 ps at SS, limit 380) and skew (63.3 ps, limit 60), which signoff/pending lists.
