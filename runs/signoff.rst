@@ -120,7 +120,12 @@ mutants      open       25 of 30 general (bar 26), 17 of 20 control (bar 14), as
 goals        pass       4 of 4, 2.712 and 2.709 flits per cycle, latency 9 and 8 cycles
 others       pass       lock, size, design, structure, placement, equiv, grid, rtl, parasitics, corners,
                         macros, power, coverage
+audit        not judged sdc, constrained, exceptions, clocks, levels, faults and record. The timing audit on
+                        the routed layout was at about port 350 of 5,692 after 110 minutes when the record
+                        was written, and it had not ended on r9 either
 ============ ========== ===================================================================================
+
+In the whole run, drc passed at 6,807 s and mutants reported OPEN at 7,393 s with the same figures as the runs of their own. The groups that read the command's timing audit of the SDC (sdc, constrained, exceptions, and the clocks, levels, faults and record groups that report after it) have no verdict on the routed layout. The audit walks the ports one at a time in a single thread, about 33 ports a minute on this layout. A run of only clocks, levels, faults and record was started as well and had not reported after 15 minutes. The sdc, constrained and exceptions groups pass on the placed layout in the early run that CI makes (commit 32f72f6).
 
 ::
 
@@ -132,4 +137,4 @@ others       pass       lock, size, design, structure, placement, equiv, grid, r
     PASS  goals        4 of 4 items passed, 0 s
     figures: bench_req_flits_per_cycle=2.712 bench_rsp_flits_per_cycle=2.709 bench_req_latency_cycles=9 bench_rsp_latency_cycles=8
 
-Not signed off. Every group that failed is on the open list, which puts the layout at SIGNOFF OPEN, but that verdict comes from three runs on one layout and tree, not from one. The drc deck was run on a fifth of the die's windows, as the command draws them, and the markers of 14 rules that stock blocks also break were left unjudged by the command. The mutant survivors are the five of the earlier record (runs/mutants.rst), and the new reset steps catch none of them. The own checks of make signoff pass on r11 except clk_core insertion (408.0 ps at SS, limit 380) and skew (63.3 ps, limit 60), which signoff/pending lists.
+Not signed off. Every group that was judged passed, except mutants, which is on the open list, so r11 can reach SIGNOFF OPEN at best. No single run has yet reached its verdict line, because the audit groups were still running, and drc, mutants and goals were judged in runs of their own on the same layout and tree. The drc deck was run on a fifth of the die's windows, as the command draws them, and the markers of 14 rules that stock blocks also break were left unjudged by the command. The mutant survivors are the five of the earlier record (runs/mutants.rst), and the new reset steps catch none of them. The own checks of make signoff pass on r11 except clk_core insertion (408.0 ps at SS, limit 380) and skew (63.3 ps, limit 60), which signoff/pending lists.
