@@ -3,6 +3,15 @@ source $::env(OFFSETS_TCL)
 source $::env(LAYOUT_COMMANDS_TCL)
 estimate_parasitics -placement
 
+# front of the trees and late leaves, with CLOCK_PORT_TRIM = 1 (flow/clock_tree.tcl)
+# A trial on the tree of run r11 gave BUFx6f the earliest register arrivals of BUFx4, BUFx6f, BUFx8, BUFx12f
+# and BUFx24 (SLVT) at the ports, since a larger cell loads the port's driver more than it gains.
+if {$::env(CLOCK_PORT_TRIM)} {
+    trim_port_fronts {clk_core clk_link clk_reg} BUFx6f_ASAP7_75t_SL
+    size_late_leaves clk_core {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+        BUFx16f_ASAP7_75t_SL}
+}
+
 # clk_link and clk_reg matched to clk_core
 # In mode shift all three trees run from clk_shift, so their crossings become paths of one clock. Each tree is
 # delayed at its root by buffers until its mean arrival is within 15 ps of that of clk_core.
