@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds insertion delay and skew of each clock tree to their limits, a mode and corner a report."""
+"""Holds insertion delay, skew and the match to clk_core of each clock tree to their limits, a mode and corner a
+report."""
 
 import argparse
 
@@ -15,6 +16,8 @@ def main():
     parser.add_argument("--insertion-trees", nargs="+", required=True, help="trees held to the insertion limit")
     parser.add_argument("--skew", type=float, required=True, help="spread of the flop clock arrivals, in ps")
     parser.add_argument("--trees", nargs="+", required=True, help="every tree, by its root port")
+    parser.add_argument("--match", type=float, required=True,
+                        help="largest difference of a tree's mean flop clock arrival from that of clk_core, in ps")
     args = parser.parse_args()
     verdict = Verdict()
 
@@ -43,7 +46,9 @@ def main():
             core = report["trees"]["clk_core"]["mean"]
             for port, tree in report["trees"].items():
                 if port != "clk_core":
-                    verdict.note(f"mean arrival {port} {mode} {corner}: {tree['mean'] - core:+.1f} ps against clk_core")
+                    difference = tree["mean"] - core
+                    verdict.item(f"match {port} {mode} {corner}", abs(difference) <= args.match,
+                                 f"mean arrival {difference:+.1f} ps against clk_core (limit {args.match:g})")
     verdict.finish()
 
 

@@ -16,6 +16,7 @@ UTILIZATION_START = 61.8 62
 UTILIZATION_GROWTH = 24
 CLOCK_INSERTION = 380
 CLOCK_SKEW = 60
+CLOCK_MATCH = 60
 OFFSET_TOLERANCE = 15
 HOLD_BUFFER_SHARE = 7
 SLVT_SHARE = 28
@@ -23,7 +24,8 @@ SLVT_SHARE = 28
 check_utilization = python3 checks/check_utilization.py --floorplan $(1) --routed $(2) \
 	--start $(UTILIZATION_START) --growth $(UTILIZATION_GROWTH)
 check_clocks = python3 checks/check_clocks.py $(1) --insertion $(CLOCK_INSERTION) \
-	--insertion-trees clk_core clk_link --skew $(CLOCK_SKEW) --trees clk_core clk_link clk_reg
+	--insertion-trees clk_core clk_link --skew $(CLOCK_SKEW) --trees clk_core clk_link clk_reg \
+	--match $(CLOCK_MATCH)
 check_offsets = python3 checks/check_offsets.py --plan $(1) --tolerance $(OFFSET_TOLERANCE) --reference clk_core $(2)
 check_hold_buffers = python3 checks/check_hold_buffers.py --limit $(HOLD_BUFFER_SHARE) $(1)
 check_vt_share = python3 checks/check_vt_share.py --limit $(SLVT_SHARE) $(1)
@@ -88,7 +90,8 @@ signoff-checks-cases:
 		$(CHECK_CASES)/cells_routed_report.txt),1,"starting utilization" "routed utilization")
 	$(call expect_failure,clocks,$(call check_clocks,$(CHECK_CASES)/clocks_func_ss_report.txt \
 		$(CHECK_CASES)/clocks_shift_ss_report.txt),1,"insertion clk_core func ss" \
-		"skew clk_core func ss" "parasitics shift ss" "insertion clk_core shift ss")
+		"skew clk_core func ss" "parasitics shift ss" "insertion clk_core shift ss" \
+		"match clk_reg shift ss")
 	$(call expect_failure,offsets,$(call check_offsets,doc/offsets.rst,$(CHECK_CASES)/clocks_func_ss_report.txt),1,\
 		"offset pointer ss")
 	$(call expect_failure,offsets_plan,$(call check_offsets,$(CHECK_CASES)/offsets_plan_bad_row_report.txt,\
