@@ -85,10 +85,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(SBS_HOME)/flow/cts_detach.tcl
 export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_SL
-# With CLOCK_PORT_TRIM = 1 the tree stage keeps one buffer between each clock port and its root mux, gives the
-# clk_shift pin a BUFx6f, and sizes the leaves that clock the latest clk_core registers (flow/clock_tree.tcl).
-# The final layout r11 was built without it; the trial runs are in runs/clock_route.rst.
-export CLOCK_PORT_TRIM ?= 0
+# With CLOCK_FRONTS = 1 the tree stage keeps one buffer between each clock port and its root mux, gives the
+# clk_shift pin a BUFx6f, sizes the leaves that clock the latest clk_core registers (flow/clock_tree.tcl), and
+# matches clk_link and clk_reg to clk_core in both modes (flow/cts_offsets.tcl). The final layout r11 was built
+# without it; the trial runs are in runs/clock_route.rst.
+export CLOCK_FRONTS ?= 0
 # SLVT tree cells, because LVT and RVT trees reach 500 ps and more at SS. A slew aim of 40 ps took the bare
 # tree's insertion at SS from 388 to 373 ps with fewer cells.
 export CTS_ARGS = -max_skew 40 -max_slew 40 -root_buf BUFx24_ASAP7_75t_SL \

@@ -41,7 +41,7 @@ set shift_port [$block findBTerm clk_shift]
 set shift_net [$shift_port getNet]
 set shift_loads [$shift_net getITerms]
 set shift_root [odb::dbNet_create $block clk_shift_root]
-set shift_buffer [odb::dbInst_create $block [$db findMaster [expr {$::env(CLOCK_PORT_TRIM) ? "BUFx6f_ASAP7_75t_SL" :
+set shift_buffer [odb::dbInst_create $block [$db findMaster [expr {$::env(CLOCK_FRONTS) ? "BUFx6f_ASAP7_75t_SL" :
     $::env(CLOCK_PORT_BUFFER)}]] clk_shift_buffer]
 foreach iterm $shift_loads {
     $iterm disconnect

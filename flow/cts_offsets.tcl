@@ -3,10 +3,10 @@ source $::env(OFFSETS_TCL)
 source $::env(LAYOUT_COMMANDS_TCL)
 estimate_parasitics -placement
 
-# front of the trees and late leaves, with CLOCK_PORT_TRIM = 1 (flow/clock_tree.tcl)
+# fronts of the trees and late leaves, with CLOCK_FRONTS = 1 (flow/clock_tree.tcl)
 # A trial on the tree of run r11 gave BUFx6f the earliest register arrivals of BUFx4, BUFx6f, BUFx8, BUFx12f
 # and BUFx24 (SLVT) at the ports, since a larger cell loads the port's driver more than it gains.
-if {$::env(CLOCK_PORT_TRIM)} {
+if {$::env(CLOCK_FRONTS)} {
     trim_port_fronts {clk_core clk_link clk_reg} BUFx6f_ASAP7_75t_SL
     size_late_leaves clk_core {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
         BUFx16f_ASAP7_75t_SL}
@@ -15,11 +15,25 @@ if {$::env(CLOCK_PORT_TRIM)} {
 # clk_link and clk_reg matched to clk_core
 # In mode shift all three trees run from clk_shift, so their crossings become paths of one clock. Each tree is
 # delayed at its root by buffers until its mean arrival is within 15 ps of that of clk_core.
+# With CLOCK_FRONTS = 1 the trees are matched in both modes. In mode shift the three root muxes get clk_shift
+# together, so there a tree's lead is that of its part behind the mux. The clk_reg pin lies at the north corner,
+# far from its mux, so that lead is some 50 ps more than in mode func (97 ps at SS on r11, against 36 in mode
+# func). The buffers then go in until the mean of the two modes' leads is under 15 ps.
 set core_mean [mean [flop_arrivals clk_core]]
+proc mux_arrival {port} {
+    return [get_property [get_pins -of_objects [clock_root_mux $port] -filter "direction == output"] arrival_max_rise]
+}
 foreach {port clock} {clk_link clk_link clk_reg clk_reg} {
     for {set step 0} {$step < 24} {incr step} {
         set clock_mean [mean [flop_arrivals $clock]]
-        if {$core_mean - $clock_mean < 15} break
+        set lead [expr {$core_mean - $clock_mean}]
+        if {$::env(CLOCK_FRONTS)} {
+            set shift_lead [expr {$core_mean - [mux_arrival clk_core] - $clock_mean + [mux_arrival $port]}]
+            puts [format "clock tree: %s leads clk_core by %.1f ps in mode func and %.1f ps in mode shift" \
+                $clock $lead $shift_lead]
+            set lead [expr {($lead + $shift_lead) / 2.0}]
+        }
+        if {$lead < 15} break
         insert_buffer -net [get_full_name [clock_root_net $port]] -buffer_cell BUFx4_ASAP7_75t_R \
             -buffer_name ${clock}_match -net_name ${clock}_match
         set_dont_touch [get_cells ${clock}_match*]
