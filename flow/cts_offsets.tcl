@@ -6,10 +6,12 @@ estimate_parasitics -placement
 # fronts of the trees and late leaves, with CLOCK_FRONTS = 1 (flow/clock_tree.tcl)
 # A trial on the tree of run r11 gave BUFx6f the earliest register arrivals of BUFx4, BUFx6f, BUFx8, BUFx12f
 # and BUFx24 (SLVT) at the ports, since a larger cell loads the port's driver more than it gains. The clk_reg
-# tree has no insertion limit, and its pin lies 180 um from its mux at the north corner: there the tree
-# builder's buffers stay, since one cell at the pin gave a slew of 68 ps at the mux (trial run t2).
+# pin lies 180 um from its mux at the north corner, and there a BUFx12f drives the wire: a BUFx6f gave 68 ps of
+# slew at the mux (trial run t2). With the tree builder's buffers left on that front, it took 100 ps more in
+# mode func than clk_shift's way to the mux, too far apart to match the tree within 60 ps in both modes (t5).
 if {$::env(CLOCK_FRONTS)} {
     trim_port_fronts {clk_core clk_link} BUFx6f_ASAP7_75t_SL
+    trim_port_fronts {clk_reg} BUFx12f_ASAP7_75t_SL
     size_late_leaves clk_core {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
         BUFx16f_ASAP7_75t_SL}
 }
