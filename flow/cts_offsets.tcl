@@ -22,7 +22,9 @@ if {$::env(CLOCK_FRONTS)} {
 # With CLOCK_FRONTS = 1 the trees are matched in both modes. In mode shift the three root muxes get clk_shift
 # together, so there a tree's lead is that of its part behind the mux. The clk_reg pin lies at the north corner,
 # far from its mux, so that lead is some 50 ps more than in mode func (97 ps at SS on r11, against 36 in mode
-# func). The buffers then go in until the mean of the two modes' leads is under 15 ps.
+# func). The buffers then go in until the mean of the two modes' leads is under 15 ps. The routed clk_reg tree
+# came 30 ps earlier against clk_core than the estimate here said (trial run t6, in both modes), so for it the
+# mean is taken under -15 ps.
 set core_mean [mean [flop_arrivals clk_core]]
 proc mux_arrival {port} {
     return [get_property [get_pins -of_objects [clock_root_mux $port] -filter "direction == output"] arrival_max_rise]
@@ -37,7 +39,7 @@ foreach {port clock} {clk_link clk_link clk_reg clk_reg} {
                 $clock $lead $shift_lead]
             set lead [expr {($lead + $shift_lead) / 2.0}]
         }
-        if {$lead < 15} break
+        if {$lead < ($::env(CLOCK_FRONTS) && $clock eq "clk_reg" ? -15 : 15)} break
         insert_buffer -net [get_full_name [clock_root_net $port]] -buffer_cell BUFx4_ASAP7_75t_R \
             -buffer_name ${clock}_match -net_name ${clock}_match
         set_dont_touch [get_cells ${clock}_match*]
