@@ -138,3 +138,43 @@ In the whole run, drc passed at 6,807 s and mutants reported OPEN at 7,393 s wit
     figures: bench_req_flits_per_cycle=2.712 bench_rsp_flits_per_cycle=2.709 bench_req_latency_cycles=9 bench_rsp_latency_cycles=8
 
 Not signed off. Every group that was judged passed, except mutants, which is on the open list, so r11 can reach SIGNOFF OPEN at best. No single run has yet reached its verdict line, because the audit groups were still running, and drc, mutants and goals were judged in runs of their own on the same layout and tree. The drc deck was run on a fifth of the die's windows, as the command draws them, and the markers of 14 rules that stock blocks also break were left unjudged by the command. The mutant survivors are the five of the earlier record (runs/mutants.rst), and the new reset steps catch none of them. The own checks of make signoff pass on r11 except clk_core insertion (408.0 ps at SS, limit 380) and skew (63.3 ps, limit 60), which signoff/pending lists.
+
+Fifth run, r11, whole
+---------------------
+
+The same layout r11, bench and RTL as the fourth run, configuration of commit 8a87b33 (patience = 3), started with ``signoff run signoff/sbs.toml -D build=build/flow_r11 -j 4 --record --out build/signoff-r11b`` and run to its verdict line in 12,795 s. Trial layouts and a CI build ran beside it for part of the time (runs/clock_route.rst, "Fronts of the trees and late leaves").
+
+::
+
+    ERROR sdc          0 of 1 items passed, 12795 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions   0 of 1 items passed, 12795 s
+    ERROR constrained  0 of 1 items passed, 12795 s
+    ERROR clocks       0 of 1 items passed, 12795 s
+            (each with the same error line)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sbs (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+slack        pass       36 of 36, worst setup +2.8 ps (func, SS, vault9_rsp_data[76] into a crossbar slot),
+                        worst hold +6.5 ps (func, FF)
+ir           pass       2 of 2, 14.2 mV on VDD (2.03%), 17.4 mV on VSS (2.48%)
+drc          pass       3 of 3 at 6,164 s, 141 of the die's 703 windows
+mutants      open       25 of 30 general, 17 of 20 control, as signoff/pending lists
+goals        pass       4 of 4, 2.712 and 2.709 flits per cycle, latency 9 and 8 cycles
+passed       pass       lock, size, placement, design, structure, grid, bench (18 of 18), crossings, equiv,
+                        coverage, lvs, macros, rtl, parasitics, electrical, corners, power, routing, gatesim
+sdc,         error      the timing audit of mode func at SS did not end within 180 minutes; that of mode
+constrained,            shift at SS ended
+exceptions,
+clocks
+============ ========== ===================================================================================
+
+Not signed off: SIGNOFF FAIL. The four groups that read the timing audit failed because its session for mode func at SS ran past the time-out, which counts as a failure. The audit traces every one of 5,575 ports from and to the registers, first without the SDC's exceptions and then with them, in a single thread. Its output file held 5,575 ports of the first pass and 5,388 of the second when it was stopped, so it needed a few more minutes. The first pass went at about 75 ports a minute and the second at about 52, while trial layouts and a CI build ran beside it. The configuration now has patience = 5 (300 minutes). Every other group that judges the layout passed, and mutants is open as listed. So r11 has no whole run with a verdict other than FAIL yet, and the audit groups have still not been judged on a routed layout. They pass on the placed layout in the early run that CI makes.
+
+The run was made with --record, so it wrote its 13 main figures to runs/signoff.csv, the file that the record group compares later runs with. The command writes that file; it is committed as written. The own checks of make signoff on r11 fail where signoff/pending says: clk_core insertion and skew, and, since the match check was added, the clk_reg tree's match to clk_core in mode shift.

@@ -1,6 +1,8 @@
 include = ["signoff/sbs.limits.toml", "signoff/sbs.power.toml"]
 design = "design.json"
-patience = 3
+# The timing audit of mode func at SS traces 5,575 ports twice, in one thread; on the routed layout r11 it was at
+# port 5,388 of its second pass when the time-out at three times the default ended it (runs/signoff.rst).
+patience = 5
 
 [vars]
 build = "build/flow"
