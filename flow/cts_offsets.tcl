@@ -20,26 +20,27 @@ if {$::env(CLOCK_FRONTS)} {
 # In mode shift all three trees run from clk_shift, so their crossings become paths of one clock. Each tree is
 # delayed at its root by buffers until its mean arrival is within 15 ps of that of clk_core.
 # With CLOCK_FRONTS = 1 the trees are matched in both modes. In mode shift the three root muxes get clk_shift
-# together, so there a tree's lead is that of its part behind the mux. The clk_reg pin lies at the north corner,
-# far from its mux, so that lead is some 50 ps more than in mode func (97 ps at SS on r11, against 36 in mode
-# func). The buffers then go in until the mean of the two modes' leads is under 15 ps. The routed clk_reg tree
-# came 30 ps earlier against clk_core than the estimate here said (trial run t6, in both modes), so for it the
-# mean is taken under -15 ps.
+# together, so there a tree is early by as much as its part behind the mux is. The clk_reg pin lies at the north
+# corner, far from its mux, so in mode shift that tree is some 50 ps earlier than in mode func (97 ps at SS on
+# r11, against 36 in mode func). The buffers then go in until the mean of the two modes' figures is under 15 ps.
+# The routed clk_reg tree came 30 ps earlier against clk_core than the estimate here said (trial run t6, in both
+# modes), so for it the mean is taken under -15 ps.
 set core_mean [mean [flop_arrivals clk_core]]
 proc mux_arrival {port} {
-    return [get_property [get_pins -of_objects [clock_root_mux $port] -filter "direction == output"] arrival_max_rise]
+    set output [get_pins -of_objects [clock_root_mux $port] -filter "direction == output"]
+    return [get_property $output arrival_max_rise]
 }
 foreach {port clock} {clk_link clk_link clk_reg clk_reg} {
     for {set step 0} {$step < 24} {incr step} {
         set clock_mean [mean [flop_arrivals $clock]]
-        set lead [expr {$core_mean - $clock_mean}]
+        set early [expr {$core_mean - $clock_mean}]
         if {$::env(CLOCK_FRONTS)} {
-            set shift_lead [expr {$core_mean - [mux_arrival clk_core] - $clock_mean + [mux_arrival $port]}]
-            puts [format "clock tree: %s leads clk_core by %.1f ps in mode func and %.1f ps in mode shift" \
-                $clock $lead $shift_lead]
-            set lead [expr {($lead + $shift_lead) / 2.0}]
+            set shift_early [expr {$core_mean - [mux_arrival clk_core] - $clock_mean + [mux_arrival $port]}]
+            puts [format "clock tree: %s arrives %.1f ps before clk_core in mode func and %.1f ps in mode shift" \
+                $clock $early $shift_early]
+            set early [expr {($early + $shift_early) / 2.0}]
         }
-        if {$lead < ($::env(CLOCK_FRONTS) && $clock eq "clk_reg" ? -15 : 15)} break
+        if {$early < ($::env(CLOCK_FRONTS) && $clock eq "clk_reg" ? -15 : 15)} break
         insert_buffer -net [get_full_name [clock_root_net $port]] -buffer_cell BUFx4_ASAP7_75t_R \
             -buffer_name ${clock}_match -net_name ${clock}_match
         set_dont_touch [get_cells ${clock}_match*]
