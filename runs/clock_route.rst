@@ -131,34 +131,34 @@ The clk_core tree of r11 was traced at SS on its extracted wires (the flow's rou
 
 * Ahead of the tree, 89.6 ps pass from the clk_core pin to the root mux output. The tree builder takes the mux's two clock inputs for sinks and builds a BUFx24 and two leaf buffers for them on the port's net, about 33 ps of that.
 * The 34 latest registers (u_regs, x 1 to 5 um, y 356 to 359 um) hang on three BUFx4 leaves 35 to 70 um from their driver, 12 ps after every other register.
-* The clk_link and clk_reg trees are matched to clk_core in mode func only. In mode shift, which is the reason for the match (design review R10), the clk_reg tree's mean arrival is 96.8 ps before clk_core's at SS, 75.4 at TT and 65.6 at FF, against 60. Its pin lies at the north corner, 180 um from its mux, and the front of that wire hides the lead in mode func. The own check had only noted the mean arrivals; it now judges them (commit 744c2cb), and the item is in signoff/pending.
+* The clk_link and clk_reg trees are matched to clk_core in mode func only. In mode shift, which is the reason for the match (design review R10), the clk_reg tree's mean arrival is 96.8 ps before clk_core's at SS, 75.4 at TT and 65.6 at FF, against 60. Its pin lies at the north corner, 180 um from its mux, and in mode func the front of that wire hides how early the tree is. The own check had only noted the mean arrivals; it now judges them (commit 744c2cb), and the item is in signoff/pending.
 
 Commits 4f0a1d1 to e3c1f1b add these steps to the tree stage behind the switch CLOCK_FRONTS (flow/config.mk), which is off by default, so r11 still rebuilds as it was. The CI run on a clean clone of 7b9743d passed in 52 minutes, and its final netlist is byte for byte that of r11.
 
 * One buffer between each clock port and its root mux: the leaf buffers on the port's net are taken out and the root buffer drives both mux inputs, as a BUFx6f on clk_core and clk_link (the earliest registers of five sizes on r11's tree) and a BUFx12f on clk_reg, whose long wire gave 68 ps of slew at the mux behind a BUFx6f. The clk_shift pin gets a BUFx6f in place of a BUFx4.
 * The leaf that clocks the latest clk_core register, or the buffer that drives it, is sized again while the latest arrival falls by 0.5 ps or more.
-* The clk_link and clk_reg root buffers go in until the mean of the tree's lead over clk_core in the two modes is under 15 ps, where the lead in mode shift is taken behind the root muxes; for clk_reg under -15 ps, since the routed tree came about 30 ps earlier against clk_core than the estimate in trial t6.
+* The clk_link and clk_reg root buffers go in until the mean of how early the tree is against clk_core in the two modes is under 15 ps, where in mode shift that is taken behind the root muxes; for clk_reg under -15 ps, since the routed tree came about 30 ps earlier against clk_core than the estimate in trial t6.
 
 Each trial starts from the placement of r11 and runs the tree stage (4 threads) and, where the table has routed figures, global and detailed route with both repair passes, fill, the final DEF and GDS (8 threads), the routed gate and make signoff-checks. Trial t2 ran a draft of the same first two steps from a scratch copy of the scripts before they were committed, so its figures do not rebuild from the repository; t6 and the later trials ran the committed scripts. The trial build folders are not kept.
 
-==================================== ========== ========== ========== ========== ========== ========
-Figure (SS unless named)             r11        t1 tree    t2 routed  t5 tree    t6 routed  Limit
-==================================== ========== ========== ========== ========== ========== ========
-steps                                none       fronts     fronts and clk_reg    d94cf52
+==================================== ========== ========== ========== ========== ========== ========== ========
+Figure (SS unless named)             r11        t1 tree    t2 routed  t5 tree    t6 routed  t7 routed  Limit
+==================================== ========== ========== ========== ========== ========== ========== ========
+steps                                none       fronts     fronts and clk_reg    d94cf52    e3c1f1b
                                                            leaves     front
                                                            (draft)    kept
-clk_core insertion, func             408.0      380.4      371.2      n/a        369.2      380 ps
-clk_core insertion, shift            387.6      n/a        373.8      n/a        371.7      380 ps
-clk_core skew, func and shift        63.3       63.9       57.6       n/a        55.8       60 ps
-clk_reg lead, func                   35.6       26.7       50.4       -64.8 est. 16.7       60 ps
-clk_reg lead, shift                  96.8       n/a        101.3      38.1 est.  64.8       60 ps
-clk_link lead, func and shift        17.9/11.7  5.5        12.4/12.5  n/a        11.9/12.0  60 ps
-offsets within 15 ps, SS TT FF       yes        n/a        yes        n/a        yes        yes
-routed gate setup / hold, clk_core   +4.6/+2.8  n/a        +4.0/+13.4 n/a        +4.9/+11.3 0
-hold buffers, share of cell area     4.04%      3.33% tree 6.24%      n/a        6.24%      7%
-cells after routing                  157,453    n/a        167,177    n/a        167,264    172,000
-==================================== ========== ========== ========== ========== ========== ========
+clk_core insertion, func             408.0      380.4      371.2      n/a        369.2      368.6      380 ps
+clk_core insertion, shift            387.6      n/a        373.8      n/a        371.7      371.1      380 ps
+clk_core skew, func and shift        63.3       63.9       57.6       n/a        55.8       55.2       60 ps
+clk_reg early by, func               35.6       26.7       50.4       -64.8 est. 16.7       -16.7      60 ps
+clk_reg early by, shift              96.8       n/a        101.3      38.1 est.  64.8       31.7       60 ps
+clk_link early by, func and shift    17.9/11.7  5.5        12.4/12.5  n/a        11.9/12.0  11.7/11.8  60 ps
+offsets within 15 ps, SS TT FF       yes        n/a        yes        n/a        yes        yes        yes
+routed gate setup / hold, clk_core   +4.6/+2.8  n/a        +4.0/+13.4 n/a        +4.9/+11.3 +5.9/+10.9 0
+hold buffers, share of cell area     4.04%      3.33% tree 6.24%      n/a        6.24%      6.22%      7%
+cells after routing                  157,453    n/a        167,177    n/a        167,264    167,260    172,000
+==================================== ========== ========== ========== ========== ========== ========== ========
 
-"est." marks the tree stage's estimate; t1 and t5 were stopped after the tree stage. On the trees that reach routing, clk_core insertion falls by 36 to 39 ps and skew by 5.7 to 7.5 ps, and every offset group stays within 15 ps of plan at SS, TT and FF. t6 missed the clk_reg match in mode shift by 4.8 ps, which the -15 ps target of commit e3c1f1b is for.
+"est." marks the tree stage's estimate; t1 and t5 were stopped after the tree stage. On the trees that reach routing, clk_core insertion falls by 36 to 39 ps and skew by 5.7 to 8.1 ps, and every offset group stays within 15 ps of plan at SS, TT and FF. t6 missed the clk_reg match in mode shift by 4.8 ps, which the -15 ps target of commit e3c1f1b is for. Trial t7 (commit e3c1f1b, CLOCK_FRONTS = 1) passes every check of make signoff-checks (utilization 67.32%, every offset within 11.8 ps of plan, clk_core insertion at most 371.1 ps and skew at most 55.2 ps in every mode and corner, every tree within 32.5 ps of clk_core's mean, hold buffers 6.22%, SLVT 7.0%) and the routed gate (0 router violations, 0 unrouted nets, setup +5.9 ps, hold +10.9 ps). Global route ended with 7 edges 7 tracks into the reserve, none short. The scan-shift and reset simulations and the sign-off command were not run on t7.
 
 Cost and weakness. The routed layouts carry 9,900 more hold buffers than r11 (25,322 against 15,441, 6.24% of the cell area against 4.04%). Of the 8,973 that the two routed repair passes of t2 added, nearly all drive a scan input (SI) pin, one buffer each, and the repair's own worst hold slack was already positive when it added most of them (4,125 in one step of the first pass, with WNS +6.5 ps and no violating endpoint in its table). Their cause was not traced. The scan-shift hold paths of mode shift are the suspects, since SI pins are timed only there.
