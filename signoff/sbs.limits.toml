@@ -100,3 +100,9 @@ max = 9
 [[goal]]
 figure = "bench_rsp_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 62% starting utilization, 1 wide by 2 tall (181.44 x 362.88 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 65840.0
+max = 65842.0
