@@ -84,12 +84,7 @@ endif
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_CTS_TCL = $(SBS_HOME)/flow/cts_detach.tcl
-export CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_SL
-# With CLOCK_FRONTS = 1 the tree stage keeps one buffer between each clock port and its root mux, gives the
-# clk_shift pin a BUFx6f, sizes the leaves that clock the latest clk_core registers (flow/clock_tree.tcl), and
-# matches clk_link and clk_reg to clk_core in both modes (flow/cts_offsets.tcl). The final layout r11 was built
-# without it; the trial runs are in runs/clock_route.rst.
-export CLOCK_FRONTS ?= 0
+export CLOCK_SHIFT_BUFFER = BUFx6f_ASAP7_75t_SL
 # SLVT tree cells, because LVT and RVT trees reach 500 ps and more at SS. A slew aim of 40 ps took the bare
 # tree's insertion at SS from 388 to 373 ps with fewer cells.
 export CTS_ARGS = -max_skew 40 -max_slew 40 -root_buf BUFx24_ASAP7_75t_SL \
@@ -121,8 +116,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SBS_HOME)/flow/route_prepare.tcl
 # route there. It is given up to 20 minutes, and wires may leave the tracks near the pins.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -droute_time_limit 1200 -spread_off_track -verbose 1
 export POST_DETAIL_ROUTE_TCL = $(SBS_HOME)/flow/route_keep.tcl
-# Hold is mended once more on extracted parasitics after the route. A margin of 2 ps added 4,500 hold cells
-# to one layout, against 141 for the misses alone.
+# Hold is mended once more on extracted parasitics after the route, at the ends that miss this margin alone.
+# The repair otherwise pads every end that meets hold narrowly, against coupling and variation that sign-off
+# does not time, and on one layout that took 8,900 hold cells on scan inputs in the two routed passes.
 export ECO_HOLD_MARGIN = 0.5
 # Setup is mended first, with a margin for the difference between this extraction and sign-off's.
 export ECO_SETUP_MARGIN = 10

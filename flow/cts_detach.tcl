@@ -36,13 +36,13 @@ foreach {port beside} {clk_core clk_core clk_link clk_link clk_reg clk_shift} {
 }
 # clk_shift buffer
 # clk_shift is held by case analysis in mode func, so the flow buffers no other port as it does the functional
-# clock pins, and the pin would drive the three muxes directly.
+# clock pins, and the pin would drive the three muxes directly. The size is fixed here, because mode shift is
+# not timed in the tree stage. A BUFx6f gave the functional ports the earliest flop arrivals on an earlier tree.
 set shift_port [$block findBTerm clk_shift]
 set shift_net [$shift_port getNet]
 set shift_loads [$shift_net getITerms]
 set shift_root [odb::dbNet_create $block clk_shift_root]
-set shift_buffer [odb::dbInst_create $block [$db findMaster [expr {$::env(CLOCK_FRONTS) ? "BUFx6f_ASAP7_75t_SL" :
-    $::env(CLOCK_PORT_BUFFER)}]] clk_shift_buffer]
+set shift_buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SHIFT_BUFFER)] clk_shift_buffer]
 foreach iterm $shift_loads {
     $iterm disconnect
     $iterm connect $shift_root

@@ -3,51 +3,25 @@ source $::env(OFFSETS_TCL)
 source $::env(LAYOUT_COMMANDS_TCL)
 estimate_parasitics -placement
 
-# fronts of the trees and late leaves, with CLOCK_FRONTS = 1 (flow/clock_tree.tcl)
-# A trial on the tree of run r11 gave BUFx6f the earliest register arrivals of BUFx4, BUFx6f, BUFx8, BUFx12f
-# and BUFx24 (SLVT) at the ports, since a larger cell loads the port's driver more than it gains. The clk_reg
-# pin lies 180 um from its mux at the north corner, and there a BUFx12f drives the wire: a BUFx6f gave 68 ps of
-# slew at the mux (trial run t2). With the tree builder's buffers left on that front, it took 100 ps more in
-# mode func than clk_shift's way to the mux, too far apart to match the tree within 60 ps in both modes (t5).
-if {$::env(CLOCK_FRONTS)} {
-    trim_port_fronts {clk_core clk_link} BUFx6f_ASAP7_75t_SL
-    trim_port_fronts {clk_reg} BUFx12f_ASAP7_75t_SL
-    size_late_leaves clk_core {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
-        BUFx16f_ASAP7_75t_SL}
+# fronts of the trees and late leaves (flow/clock_tree.tcl)
+# The clk_reg pin lies 180 um from its mux at the north corner. With the tree builder's buffers left on that
+# front, it took 100 ps more in mode func than clk_shift's way to the mux, too far apart to match the tree within
+# 60 ps in both modes.
+set front_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+foreach port {clk_core clk_link clk_reg} {
+    trim_port_front $port $port $front_sizes
 }
+size_late_leaves clk_core {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL}
 
 # clk_link and clk_reg matched to clk_core
-# In mode shift all three trees run from clk_shift, so their crossings become paths of one clock. Each tree is
-# delayed at its root by buffers until its mean arrival is within 15 ps of that of clk_core.
-# With CLOCK_FRONTS = 1 the trees are matched in both modes. In mode shift the three root muxes get clk_shift
-# together, so there a tree is early by as much as its part behind the mux is. The clk_reg pin lies at the north
-# corner, far from its mux, so in mode shift that tree is some 50 ps earlier than in mode func (97 ps at SS on
-# r11, against 36 in mode func). The buffers then go in until the mean of the two modes' figures is under 15 ps.
-# The routed clk_reg tree came 30 ps earlier against clk_core than the estimate here said (trial run t6, in both
-# modes), so for it the mean is taken under -15 ps.
-set core_mean [mean [flop_arrivals clk_core]]
-proc mux_arrival {port} {
-    set output [get_pins -of_objects [clock_root_mux $port] -filter "direction == output"]
-    return [get_property $output arrival_max_rise]
-}
-foreach {port clock} {clk_link clk_link clk_reg clk_reg} {
-    for {set step 0} {$step < 24} {incr step} {
-        set clock_mean [mean [flop_arrivals $clock]]
-        set early [expr {$core_mean - $clock_mean}]
-        if {$::env(CLOCK_FRONTS)} {
-            set shift_early [expr {$core_mean - [mux_arrival clk_core] - $clock_mean + [mux_arrival $port]}]
-            puts [format "clock tree: %s arrives %.1f ps before clk_core in mode func and %.1f ps in mode shift" \
-                $clock $early $shift_early]
-            set early [expr {($early + $shift_early) / 2.0}]
-        }
-        if {$early < ($::env(CLOCK_FRONTS) && $clock eq "clk_reg" ? -15 : 15)} break
-        insert_buffer -net [get_full_name [clock_root_net $port]] -buffer_cell BUFx4_ASAP7_75t_R \
-            -buffer_name ${clock}_match -net_name ${clock}_match
-        set_dont_touch [get_cells ${clock}_match*]
-        estimate_parasitics -placement
-    }
+# In mode shift all three trees run from clk_shift, so their crossings become paths of one clock. The routed
+# layout is matched once more (flow/route_taps.tcl), because the routed clk_reg tree came some 30 ps earlier
+# against clk_core than the estimate here.
+foreach clock {clk_link clk_reg} {
+    set steps [match_tree $clock $clock cts]
     puts [format "clock tree: %s mean arrival %.1f ps against %.1f ps of clk_core after %d root buffers" \
-        $clock $clock_mean $core_mean $step]
+        $clock [mean [flop_arrivals $clock]] [mean [flop_arrivals clk_core]] $steps]
 }
 
 # SRAM clock pins hung on the clk_core tree
@@ -80,29 +54,12 @@ proc collect_taps {} {
     }
 }
 
-# Clock latency of a pin at one corner, late derate included, read from its hold check so that each corner is
-# timed on its own.
-proc corner_latency {pin corner} {
-    set path [lindex [find_timing_paths -to $pin -corner $corner -path_delay min] 0]
-    if {$path eq ""} {
-        error "$pin has no hold check at $corner"
-    }
-    return [expr {[$path target_clk_delay] * 1e12}]
-}
-
-# mean clk_core latency per corner over every 64th flop with a hold check
+# mean clk_core latency per corner over a sample of flops
 proc core_latencies {} {
-    set pins {}
-    set index 0
-    foreach pin [all_registers -clock clk_core -edge_triggered -data_pins] {
-        if {[get_property $pin name] eq "D" && [incr index] % 64 == 0 &&
-            [llength [find_timing_paths -to $pin -path_delay min]]} {
-            lappend pins $pin
-        }
-    }
+    set pins [latency_sample]
     set latencies {}
     foreach corner {slow fast} {
-        dict set latencies $corner [mean [lmap pin $pins {corner_latency $pin $corner}]]
+        dict set latencies $corner [mean [lmap pin $pins {pin_latency $pin -corner $corner}]]
     }
     return $latencies
 }
@@ -111,7 +68,7 @@ proc core_latencies {} {
 proc offset_misses {input targets} {
     set misses {}
     foreach corner {slow fast} {
-        lappend misses [expr {[corner_latency $input $corner] - [dict get $targets $corner]}]
+        lappend misses [expr {[pin_latency $input -corner $corner] - [dict get $targets $corner]}]
     }
     return $misses
 }

@@ -33,10 +33,9 @@ if {$::env(ROUTE_TAPS)} {
 # repair
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again -verbose
 # Hold repair resized a thousand cells on one layout and gave back the setup margin, so it keeps that margin
-# too, and setup is mended once more after it.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+# too.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -setup_margin $::env(ECO_SETUP_MARGIN) \
     -skip_placing_again -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again -verbose
 detailed_placement
 check_placement -verbose
 

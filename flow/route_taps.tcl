@@ -1,41 +1,31 @@
-# SRAM clock taps set again on the routed layout
+# tree match and SRAM clock taps set again on the routed layout
 # The taps were chosen on estimated wires after the tree, and the routed arrivals of some SRAM clock pins lie
-# up to 24 ps from their planned offsets. Each pin more than 8 ps off at SS or FF is tried with its tap buffer
-# in another threshold voltage, which needs no new wires, and with one more buffer in front of the pin. The
-# choice with the smallest worst miss at both corners is kept if it gains 3 ps.
+# up to 24 ps from their planned offsets. Each pin more than 8 ps off at SS or FF is tried with one more buffer
+# in front of it, in each of the sizes below, and the choice with the smallest worst miss at both corners is
+# kept if it gains 3 ps.
 source $::env(SBS_HOME)/flow/clock_tree.tcl
 source $::env(OFFSETS_TCL)
 source $::env(LAYOUT_COMMANDS_TCL)
 
-proc scene_latency {pin scene} {
-    set path [lindex [find_timing_paths -to $pin -scenes $scene -path_delay min] 0]
-    if {$path eq ""} {
-        error "$pin has no hold check in $scene"
-    }
-    return [expr {[$path target_clk_delay] * 1e12}]
-}
-
 proc tap_misses {input targets} {
-    return [list [expr {[scene_latency $input func_slow] - [dict get $targets slow]}] \
-        [expr {[scene_latency $input func_fast] - [dict get $targets fast]}]]
+    return [list [expr {[pin_latency $input -scenes func_slow] - [dict get $targets slow]}] \
+        [expr {[pin_latency $input -scenes func_fast] - [dict get $targets fast]}]]
 }
 
 proc worst_miss {misses} {
     return [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
 }
 
-# mean clk_core latency per scene over every 64th flop with a hold check
-set sample {}
-set index 0
-foreach pin [all_registers -clock clk_core -edge_triggered -data_pins] {
-    if {[get_property $pin name] eq "D" && [incr index] % 64 == 0 &&
-        [llength [find_timing_paths -to $pin -path_delay min]]} {
-        lappend sample $pin
-    }
+# clk_link and clk_reg matched again to clk_core on extracted wires
+foreach clock {clk_link clk_reg} {
+    set steps [match_tree $clock $clock route 0]
+    puts "route taps: $clock matched to clk_core with $steps more root buffers"
 }
+
+set sample [latency_sample]
 set core [dict create]
 foreach scene {func_slow func_fast} {
-    dict set core $scene [mean [lmap pin $sample {scene_latency $pin $scene}]]
+    dict set core $scene [mean [lmap pin $sample {pin_latency $pin -scenes $scene}]]
 }
 puts [format "route taps: mean clk_core latency %.1f ps at SS and %.1f ps at FF over %d flops" \
     [dict get $core func_slow] [dict get $core func_fast] [llength $sample]]
@@ -55,58 +45,32 @@ foreach {group offset} $clock_offsets {
         # the tap buffer that drives the pin alone, placed beside it after the tree
         set tap_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
         set tap [$block findInst [get_full_name [get_cells -of_objects $tap_pin]]]
-        set tap_master [[$tap getMaster] getName]
         lassign [$tap getLocation] x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set choices {}
-        if {[regexp {^BUFx2_ASAP7_75t_} $tap_master]} {
-            foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
-                if {$cell ne $tap_master} {
-                    lappend choices [list swap $cell]
-                }
-            }
-        }
+        set best [list $misses ""]
         foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {
-            lappend choices [list insert $cell]
-        }
-
-        set best [list $misses keep ""]
-        foreach choice $choices {
-            lassign $choice action cell
             trial_begin
-            if {$action eq "swap"} {
-                $tap setDoNotTouch 0
-                $tap swapMaster [[ord::get_db] findMaster $cell]
-                $tap setDoNotTouch 1
-            } else {
-                insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
-                    -buffer_name sram_delay_$serial -net_name sram_delay_$serial
-            }
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
+                -buffer_name sram_delay_$serial -net_name sram_delay_$serial
             set tried [tap_misses $input $targets]
             trial_undo
             if {[worst_miss $tried] < [worst_miss [lindex $best 0]]} {
-                set best [list $tried $action $cell]
+                set best [list $tried $cell]
             }
         }
 
-        lassign $best after action cell
-        if {$action eq "keep" || [worst_miss $misses] - [worst_miss $after] < 3} {
+        lassign $best after cell
+        if {$cell eq "" || [worst_miss $misses] - [worst_miss $after] < 3} {
             puts [format "route taps: %s (%s) %+.1f ps at SS and %+.1f ps at FF, kept" $pin $group {*}$misses]
             continue
         }
-        if {$action eq "swap"} {
-            $tap setDoNotTouch 0
-            $tap swapMaster [[ord::get_db] findMaster $cell]
-            $tap setDoNotTouch 1
-        } else {
-            set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
-                -buffer_name sram_delay_$serial -net_name sram_delay_$serial]
-            set_dont_touch [get_cells [get_full_name $buffer]]
-            incr serial
-        }
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
+            -buffer_name sram_delay_$serial -net_name sram_delay_$serial]
+        set_dont_touch [get_cells [get_full_name $buffer]]
+        incr serial
         incr changed
-        puts [format "route taps: %s (%s) %+.1f ps at SS and %+.1f ps at FF, %s %s, then %+.1f and %+.1f ps" \
-            $pin $group {*}$misses $action $cell {*}$after]
+        puts [format "route taps: %s (%s) %+.1f ps at SS and %+.1f ps at FF, %s in front, then %+.1f and %+.1f ps" \
+            $pin $group {*}$misses $cell {*}$after]
     }
 }
 puts "route taps: $changed SRAM clock pins changed, $serial buffers added"
