@@ -17,7 +17,7 @@ EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(EQCHECK_NLDM)/asap7sc7p5t_AO_$(vt)_SS
 EQCHECK_INPUTS = $(EQCHECK_DIR)/in
 EQCHECK_REAL_DIR = $$(readlink -f $(EQCHECK_DIR))
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad
 
 # The flow can rewrite its database while the check runs, so the netlist is written from a copy.
 $(EQCHECK_DIR)/placed.odb: $(EQCHECK_DB)
@@ -57,7 +57,7 @@ $(EQCHECK_DIR)/job.yaml: tools/eqcheck_job.py tools/equivalence.mk design.json
 	$(EQCHECK_JOB) --netlist in/net.v --log eqcheck.log --report report.json > $@
 
 # Only exit 0 is a pass. A time-out or a search without an answer ends in 2.
-eqcheck: $(EQCHECK_INPUTS)/net.v $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/stages $(EQCHECK_DIR)/job.yaml
+equivalence: $(EQCHECK_INPUTS)/net.v $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/stages $(EQCHECK_DIR)/job.yaml
 	rm -f $(EQCHECK_DIR)/eqcheck.log $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/summary.txt
 	(cd $(EQCHECK_REAL_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
 	status=$$?; \
@@ -76,7 +76,7 @@ $(EQCHECK_INPUTS)/net_bad.v: $(EQCHECK_INPUTS)/net.v tools/eqcheck_bad.py
 $(EQCHECK_DIR)/job_bad.yaml: tools/eqcheck_job.py tools/equivalence.mk design.json
 	$(EQCHECK_JOB) --netlist in/net_bad.v --log eqcheck_bad.log --report report_bad.json > $@
 
-eqcheck-bad: $(EQCHECK_INPUTS)/net_bad.v $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/stages $(EQCHECK_DIR)/job_bad.yaml
+equivalence-bad: $(EQCHECK_INPUTS)/net_bad.v $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/stages $(EQCHECK_DIR)/job_bad.yaml
 	rm -f $(EQCHECK_DIR)/eqcheck_bad.log $(EQCHECK_DIR)/report_bad.json
 	(cd $(EQCHECK_REAL_DIR) && $(EQCHECK) --config job_bad.yaml > eqcheck_bad.out 2>&1); \
 	status=$$?; \
