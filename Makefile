@@ -21,7 +21,7 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_5_place_dp.def
 
 # the test command of the project
-ci: bench sim flow gate-placed gate-cases early route final gate-routed eqcheck
+ci: bench sim flow gate-placed gate-cases early route final gate-routed equivalence
 
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place
