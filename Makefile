@@ -21,7 +21,13 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_5_place_dp.def
 
 # the test command of the project
-ci: bench sim flow gate-placed gate-cases early route final gate-routed equivalence
+# Two steps run at a time. The bench checks and runs share nothing with the layout, and the early sign-off
+# run and the placed gate need only the placement, so they run beside the layout stages that follow it.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-steps
+
+.PHONY: ci-steps
+ci-steps: flow bench sim gate-placed gate-cases early route final gate-routed equivalence
 
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place
