@@ -15,3 +15,9 @@ proc trial_undo {} {
 proc report_failing_table {file count} {
     report_failing_paths -format tsv -max_count $count -file $file
 }
+
+# Hold repair of the ends that miss the margin alone. Without -hold_missed_only the repair also pads ends that
+# meet hold narrowly, against coupling and variation, up to 0.6% of the cell area a call.
+proc repair_hold_misses {args} {
+    repair_timing -hold -hold_missed_only {*}$args
+}

@@ -108,6 +108,7 @@ $(FLOW_REPORTS)/grt_clocks_ss.txt: $(ORFS_RESULTS)/5_1_grt.odb flow/report_clock
 # Between detailed route and fill, timing is repaired on extracted parasitics, then the SRAM clock taps are set
 # again and timing repaired once more, and each pass routes its changes.
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_keep.tcl flow/route_eco.tcl flow/route_taps.tcl \
+		flow/clock_tree.tcl tools/layout_commands.tcl \
 		flow/modes.tcl flow/offsets.tcl
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) BOTH_CORNERS=1 do-5_2_route && \
