@@ -4,6 +4,7 @@
 # second pass (ROUTE_TAPS = 1), once the first pass's repairs, which move them too, are routed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SBS_HOME)/flow/modes.tcl
+source $::env(LAYOUT_COMMANDS_TCL)
 read_both_corners
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source $::env(LAYER_PARASITICS_FILE)
@@ -34,8 +35,8 @@ if {$::env(ROUTE_TAPS)} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again -verbose
 # Hold repair resized a thousand cells on one layout and gave back the setup margin, so it keeps that margin
 # too.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -skip_placing_again -verbose
+repair_hold_misses -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again \
+    -verbose
 detailed_placement
 check_placement -verbose
 
