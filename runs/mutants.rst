@@ -12,6 +12,7 @@ ea7d73d, twelve runs                                   24 of 30     17 of 20    
 61b987f, link resets in test mode                      25 of 30     17 of 20     99.8% of lines, 99.2% of branches
 61b987f, final bench                                   25 of 30     17 of 20     99.8% of lines, 99.2% of branches
 3190429, survivors traced, bench unchanged             25 of 30     17 of 20     99.8% of lines, 99.2% of branches
+11651e6, drain check in the simulator runs only        25 of 30     17 of 20     99.8% of lines, 99.2% of branches
 ====================================================== ============ ============ ====================================
 
 The twelve bench runs took 15.2 s together on a lightly loaded machine and 18.7 s at a load of about 10, against the limit of 40 s. At commit 3190429 they took 20.1 s at a load of about 6 (``--only bench,mutants -j 4``, coverage run on its own).
@@ -91,3 +92,39 @@ Checks seen to fail
 The bench was built against the RTL before commit 61b987f. There the credit check failed (rx_credit pulses on link 1 with all 4 errored responses still owed), and the flush test failed with the 5th flit of the cut packet decoded as a header at a vault port. Both pass on the RTL of 61b987f. The other three directed tests also passed on the older RTL, which already followed their rules. They were seen to fail on a copy of the bench with a fault at the ports, outside the repository: errored responses of link 0 dropped during the second-reset test, an extra errored flit on link 3 during the request-count test, and the first rx flit of link 0 after the link reset dropped. The first of these faults also showed the stricter check of packets lost to a flush. The check of a packet without its header failed in 14 mutant runs of the first draw, in 4 of them as the first error.
 
 No check was added at commit 3190429, so none was to be seen failing. The check stays open in signoff/pending.
+
+Drain check
+-----------
+
+A buffer manager's testbench is expected to find every slot and every tag free once traffic has drained, which is where the free-slot survivors (5 and 25) would show. The check ``tb/sbs_drain_check.sv`` is bound into ``sbs``. Whenever every vault list is empty and no bank has moved a slot for 8 core cycles (no read, write, take or free in flight, every prefetch entry and candidate register full), it requires each of the 2,048 slots to have exactly one holder: the bank's free bitmap, a prefetch entry, the candidate register or a vault tail. At the end of a run it repeats the slot check and requires every tag of every link to be free. A failure is reported with ``$error``, so the simulator exits 1 and the log no longer ends in BENCH PASS.
+
+The check runs in the 12 RTL runs of the simulator (``make sim``), beside the next-tail check, and all 12 pass with it in 15 s. It cannot run in the sign-off's bench, coverage or mutants groups, for three reasons:
+
+* The design check rejects a bind or a reference into ``dut`` anywhere in the bench. With the check added to the bench files of a copy of ``design.json``, it failed with ``bench/inside: 1 places where the bench reaches inside the design: tb/sbs_drain_check.sv:143 bind sbs``.
+* The bench's file list and defines are the same for every model that the sign-off simulates, and a plusarg cannot take a bound instance out of an elaborated netlist, so nothing switches the check off for the gatesim group alone.
+* The mutants group does not simulate the RTL hierarchy. It simulates one flat module written by Yosys (``mutants/mutated.v``), in which only macro and clock-gate instances keep their paths and every other net is renamed (``_17012_``). The free bitmaps and tag pools are as absent there as in a gate netlist, and an ``[[extra_bench]]`` is built on the same module and does not count at a release.
+
+A check at the ports cannot replace it. Each mutant loses one slot of one bank until the next core reset, which shows only when that bank has no other free slot. Within a packet the next-tail rule puts any three flits in a row into distinct banks, and the header that follows a last flit avoids the banks of the last two flits, so two packets of a vault in a row hold at most 3 flits in one bank. With at most 128 requests in the buffer, one bank holds at most 200 flits, or 221 slots with 16 tails, 4 prefetch entries and its candidate, against the 255 that the mutant leaves it. Filling the buffer to its legal 528 slots after a drain therefore accepts every flit with either mutant.
+
+The exact change of mutant 5 was taken from ``mutants.csv`` of the run below (``freed_index[2] stuck at 1`` in the compare of bank 7 with slot 96, ``{_17012_[7:3], _23093_, _17012_[1:0]} == 7'h60`` in ``mutated.v``) and applied by hand to a copy of the RTL outside the repository. Mutant 25 was applied the same way (index 135 also clears slot 143 of bank 2). The tag check was tried on a third copy, in which every reorder unit keeps tag 31 outstanding after its release.
+
+============= ================ ==========================================================================
+RTL           Simulator runs   First report
+============= ================ ==========================================================================
+design        12 of 12 pass
+mutant 5      backpressure     ``drain check: bank 7 slot 96 is held by nothing after the drain (246 free
+              fails, 11 pass   in the bitmap) at 22562.585 ns``, 8 violations in 19 checks
+mutant 25     12 of 12 pass    none, slot 135 of bank 2 is never taken in the runs
+tag 31 kept   11 fail,         ``drain check: link 0 holds tags at the end of the run (outstanding
+              reset_core       80000000, ring 15 to 15)`` in the workload run, with BENCH PASS from the
+              passes           bench itself
+============= ================ ==========================================================================
+
+The sign-off's inputs are unchanged by the check, so its scores stay at 25 of 30 general and 17 of 20 control mutants, below the bar of 26. The same five general and three control mutants survive. The run below (lock not applicable, design, bench and coverage passed, mutants open) took 18.9 s of bench time for the twelve runs, at a load of about 10 to 15, with 99.8% of lines and 99.2% of branches covered. Gatesim was not run, because it needs the synthesized and final netlists and this tree holds no layout. The sign-off's bench files are unchanged since commit 25be9f5, so the netlist runs are untouched by the check.
+
+::
+
+    signoff run signoff/sbs.toml --only lock,design,bench,coverage,mutants -j 4
+
+``make sim`` catches mutant 5, which the sign-off's runs cannot see. Mutant 25 needs a run that takes slot 135 of bank 2, which the current runs do not reach.
+
