@@ -210,6 +210,22 @@ clk_shift 5 ns       150 ps (mode shift only)
 
 Each functional clock enters through a clock mux at its root that selects clk_shift when test_mode is 1. test_mode is static for a whole test, so the muxes never switch between running clocks. Clock gates are integrated clock gate cells behind sbs_clock_gate, with the test enable on scan_en. Setup is checked at SS (0.63 V, 100 C) with 5% OCV derates on cells and nets, and 10% on the SRAMs, whose views are typical only, so every SRAM figure is an estimate. Hold is checked at SS and FF.
 
+Each root mux is a single OA222x2 cell, which synthesis maps from the select of sbs_clock_mux, with the inverted test_mode on A1 (Y = (A1 + A2)(B1 + B2)(C1 + C2)):
+
+======== ============================ ===================== ====================
+Root     Inputs (A1 A2, B1 B2, C1 C2) Function              Cell after the tree
+======== ============================ ===================== ====================
+clk_core !test_mode clk_shift,        test_mode ? clk_shift OA222x2_ASAP7_75t_SL
+         test_mode clk_core,          : clk_core
+         clk_shift clk_core
+clk_link the same with clk_link       test_mode ? clk_shift OA222x2_ASAP7_75t_SL
+                                      : clk_link
+clk_reg  the same with clk_reg        test_mode ? clk_shift OA222x2_ASAP7_75t_SL
+                                      : clk_reg
+======== ============================ ===================== ====================
+
+The cell is fit for a clock root because, with test_mode held by case analysis in each mode and the unused clock held as well, its output follows one clock through one non-inverting stage, and both edges are timed through it. The third term is the consensus of the other two, so the output does not glitch even if test_mode changed while both clocks were high. The tree stage gives it the SLVT threshold and places it beside clk_shift. Synthesis derives the cell from an assignment, so another synthesis run, library or RTL change could map the root differently, and the layout flow takes the first cell behind each clock port that is not a buffer as the root without checking its type. Instantiating the cell in sbs_clock_mux, as sbs_clock_gate does for the clock gate, would fix it. That is an RTL change after the freeze, so it waits for the next RTL release and stays on the open list.
+
 Trees are built per domain from the mux at the root. Insertion delay is at most 380 ps on clk_core and clk_link, and skew within a domain at most 60 ps apart from scheduled offsets. The clk_link and clk_reg trees are matched to the clk_core insertion delay within 60 ps, because in mode shift all three run from clk_shift and the crossings become same-clock paths (design review R10).
 
 Port budgets. The link ports have 400 ps of the 1,000 ps outside, so the block's input and output registers stand at the pins, with about 570 ps inside less the tree's skew. The vault ports have 340 ps of 678 ps outside, leaving 318 ps after uncertainty, so the vault request port registers and response port registers stand at the east edge and drive or take the pins through at most a buffer. The register port has 5 ns each way of 10 ns.
