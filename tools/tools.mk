@@ -7,7 +7,7 @@ export FLOW_THREADS ?= 8
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/sbs/base
 ORFS_LOGS = $(FLOW_BUILD)/orfs/logs/asap7/sbs/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/sbs/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
 	SBS_HOME=$(CURDIR) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=1 \
