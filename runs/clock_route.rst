@@ -162,3 +162,33 @@ cells after routing                  157,453    n/a        167,177    n/a       
 "est." marks the tree stage's estimate; t1 and t5 were stopped after the tree stage. On the trees that reach routing, clk_core insertion falls by 36 to 39 ps and skew by 5.7 to 8.1 ps, and every offset group stays within 15 ps of plan at SS, TT and FF. t6 missed the clk_reg match in mode shift by 4.8 ps, which the -15 ps target of commit e3c1f1b is for. Trial t7 (commit e3c1f1b, CLOCK_FRONTS = 1) passes every check of make signoff-checks (utilization 67.32%, every offset within 11.8 ps of plan, clk_core insertion at most 371.1 ps and skew at most 55.2 ps in every mode and corner, every tree within 32.5 ps of clk_core's mean, hold buffers 6.22%, SLVT 7.0%) and the routed gate (0 router violations, 0 unrouted nets, setup +5.9 ps, hold +10.9 ps). Global route ended with 7 edges 7 tracks into the reserve, none short. The scan-shift and reset simulations and the sign-off command were not run on t7.
 
 Cost and weakness. The routed layouts carry 9,900 more hold buffers than r11 (25,322 against 15,441, 6.24% of the cell area against 4.04%). Of the 8,973 that the two routed repair passes of t2 added, nearly all drive a scan input (SI) pin, one buffer each, and the repair's own worst hold slack was already positive when it added most of them (4,125 in one step of the first pass, with WNS +6.5 ps and no violating endpoint in its table). Their cause was not traced. The scan-shift hold paths of mode shift are the suspects, since SI pins are timed only there.
+
+Default trees and routed hold repair (r12)
+------------------------------------------
+
+Hold buffers on scan inputs. The hold repair of each routed pass counts, besides the ends that miss its margin, every end that meets hold narrowly, and pads those against coupling and variation for up to 0.6% of the cell area per call. The sign-off command times no such margin. On t7 the two routed passes found 32 and 0 misses and still added 4,476 and 4,488 hold buffers, and the second pass counted 6,135 narrowly met ends against 54 on r11. Timed again at a margin of 0 on the final layouts, the repair counted 23,063 such ends on t7 and 15,151 on r11. That count was not split by mode and corner. On t2 nearly all the padded buffers drove a scan input, one each. Why the new trees leave more narrowly met ends than r11's was not traced. On r11 the repair after global route ended with its rows packed (it reported 1,178 hold fixes short of room) and added no padding there.
+
+The routed passes now mend the ends that miss their margin of 0.5 ps and nothing else (commits fbcfc1c and c9894dd). The repair after global route is the flow's own stage and still pads. On r12 it mended its 531 misses with 1,304 buffers and then added about 2,700 more at ends that already met hold, which is most of the remaining gap to r11.
+
+Default trees. The tree-stage steps of the trials are the default since commit 6ed1b0f, and the switch is gone. The root buffer at each clock port is chosen per run, as the size of five that gives the clock's flops the earliest mean arrival. r12 chose BUFx6f for clk_core and clk_link and BUFx12f for clk_reg, the sizes that the trials had fixed. The clk_link and clk_reg trees are matched in both modes at the tree stage with the same 15 ps aim, and again on the routed layout's extracted wires before the SRAM taps are set once more, in place of the -15 ps constant for clk_reg. On r12 the routed clk_reg tree came 32 ps earlier against clk_core in mode func than the tree stage's estimate (16.7 ps early in mode func and 58.0 ps in mode shift, taken behind the root muxes), and the routed match added one root buffer, which left it 17.1 ps late and 24.5 ps early. The own check, which times mode shift itself, reads 31.5 ps early in mode shift. The second setup repair of the first routed pass, which changed no cell, and the tap swap, which was never chosen, are gone, and the helpers that the tree stage and the tap pass shared are in flow/clock_tree.tcl.
+
+Run r12 took the synthesis, floorplan and placement of r11, whose inputs are unchanged, and ran the tree stage onward with the scripts of commit a40b43e, 40 minutes on 8 threads. The tree stage's own clock report misses the reorder read offsets at TT and FF (up to 18.3 ps off at FF), and the report after global route misses 3 groups at SS and FF, before the tap pass sets them again, as on t7. The routed reports, the own checks of make signoff-checks, the routed gate and the scan and reset simulations pass.
+
+==================================== ========== ========== ========== ========
+Figure (SS unless named)             r11        t7         r12        Limit
+==================================== ========== ========== ========== ========
+clk_core insertion, func / shift     408.0      368.6      369.1      380 ps
+                                     / 387.6    / 371.1    / 371.6
+clk_core skew, func and shift        63.3       55.2       55.7       60 ps
+clk_reg early by, func / shift       35.6/96.8  -16.7/31.7 -16.6/31.5 60 ps
+clk_link early by, func / shift      17.9/11.7  11.7/11.8  11.9/12.0  60 ps
+worst offset from plan, SS TT FF     12.6       11.8       12.5       15 ps
+routed gate setup / hold, clk_core   +4.6/+2.8  +5.9/+10.9 +4.8/+3.5  0
+hold buffers added by routed passes  682        8,967      22         n/a
+hold buffers, share of cell area     4.04%      6.22%      4.41%      7%
+SLVT share of cells                  7.90%      7.0%       7.52%      28%
+global route edges into reserve      3          7          3          10
+cells after routing                  157,453    167,260    158,327    172,000
+==================================== ========== ========== ========== ========
+
+The clk_reg and clk_link rows give how early the tree's mean flop arrival is against clk_core's, so a negative figure is late. The routed gate's hold on r12 (+3.5 ps) is lower than t7's, since t7's padding also raised the narrowest ends, and it is above the 2.8 ps of r11.
