@@ -116,6 +116,31 @@ signoff: $(ORFS_RESULTS)/6_final.def
 	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 || echo "the sign-off command fails"; \
 	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 && test $$checks -eq 0
 
+# achieved offsets and the paths they serve, written into Scheduled clock offsets
+# The run and the flow commit of the layout can't be read from its database, so both must be given.
+OFFSET_REPORTS ?= $(FLOW_REPORTS)/offsets
+OFFSET_CLOCK_REPORTS = $(foreach corner,$(CHECK_CORNERS),$(OFFSET_REPORTS)/clocks_func_$(corner).txt)
+OFFSET_PATH_REPORTS = $(foreach corner,ss ff,$(OFFSET_REPORTS)/offset_paths_$(corner).txt)
+offset_table = python3 doc/offset_table.py --plan $(1) --clocks $(2) --paths $(3) --run $(OFFSET_RUN) \
+	--commit $(OFFSET_COMMIT)
+
+.PHONY: offset-table
+
+offset-table:
+	test -n "$(OFFSET_RUN)" && test -n "$(OFFSET_COMMIT)" || { echo "give OFFSET_RUN and OFFSET_COMMIT"; exit 1; }
+	$(foreach corner,$(CHECK_CORNERS),$(call check_session,clock_report.tcl,clocks_func_$(corner),\
+		CHECK_ODB=6_final.odb CHECK_REPORT=$(abspath $(OFFSET_REPORTS))/clocks_func_$(corner).txt \
+		CHECK_MODE=func CHECK_CORNER=$(corner) CORNERS=$(call library_corner,$(corner)) \
+		CHECK_SPEF=$(abspath $(OFFSET_REPORTS))/objects/clocks_func_$(corner).spef,\
+		$(OFFSET_REPORTS)/clocks_func_$(corner).txt); rm -f $(OFFSET_REPORTS)/objects/clocks_func_$(corner).spef;)
+	$(foreach corner,ss ff,$(call check_session,offset_paths.tcl,offset_paths_$(corner),\
+		CHECK_ODB=6_final.odb CHECK_REPORT=$(abspath $(OFFSET_REPORTS))/offset_paths_$(corner).txt \
+		CHECK_CORNER=$(corner) CORNERS=$(call library_corner,$(corner)) \
+		CHECK_SPEF=$(abspath $(OFFSET_REPORTS))/objects/offset_paths_$(corner).spef,\
+		$(OFFSET_REPORTS)/offset_paths_$(corner).txt); rm -f $(OFFSET_REPORTS)/objects/offset_paths_$(corner).spef;)
+	$(call offset_table,doc/offsets.rst,$(OFFSET_CLOCK_REPORTS),$(OFFSET_PATH_REPORTS)) --write doc/offsets.rst
+	sed -n '/^Achieved offsets$$/,$$p' doc/offsets.rst
+
 # hand-off views of the routed layout
 HANDOFF = $(FLOW_BUILD)/handoff
 HANDOFF_SDC_DIR = $(HANDOFF)/objects/timing_model_sdc
