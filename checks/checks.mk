@@ -121,10 +121,9 @@ signoff: $(ORFS_RESULTS)/6_final.def
 OFFSET_REPORTS ?= $(FLOW_REPORTS)/offsets
 OFFSET_CLOCK_REPORTS = $(foreach corner,$(CHECK_CORNERS),$(OFFSET_REPORTS)/clocks_func_$(corner).txt)
 OFFSET_PATH_REPORTS = $(foreach corner,ss ff,$(OFFSET_REPORTS)/offset_paths_$(corner).txt)
-offset_table = python3 doc/offset_table.py --plan $(1) --clocks $(2) --paths $(3) --run $(OFFSET_RUN) \
-	--commit $(OFFSET_COMMIT)
+offset_table = python3 doc/offset_table.py --plan $(1) --clocks $(2) --paths $(3) --run $(4) --commit $(5)
 
-.PHONY: offset-table
+.PHONY: offset-table offset-table-cases
 
 offset-table:
 	test -n "$(OFFSET_RUN)" && test -n "$(OFFSET_COMMIT)" || { echo "give OFFSET_RUN and OFFSET_COMMIT"; exit 1; }
@@ -138,8 +137,25 @@ offset-table:
 		CHECK_CORNER=$(corner) CORNERS=$(call library_corner,$(corner)) \
 		CHECK_SPEF=$(abspath $(OFFSET_REPORTS))/objects/offset_paths_$(corner).spef,\
 		$(OFFSET_REPORTS)/offset_paths_$(corner).txt); rm -f $(OFFSET_REPORTS)/objects/offset_paths_$(corner).spef;)
-	$(call offset_table,doc/offsets.rst,$(OFFSET_CLOCK_REPORTS),$(OFFSET_PATH_REPORTS)) --write doc/offsets.rst
+	$(call offset_table,doc/offsets.rst,$(OFFSET_CLOCK_REPORTS),$(OFFSET_PATH_REPORTS),$(OFFSET_RUN),\
+		$(OFFSET_COMMIT)) --write doc/offsets.rst
 	sed -n '/^Achieved offsets$$/,$$p' doc/offsets.rst
+
+# The table must stop on a path report without the flit group and on a clock report short of a pointer SRAM.
+OFFSET_CASES = tests/cases/offset_table
+offset-table-cases:
+	mkdir -p $(CASES_REPORTS)
+	$(call expect_failure,offset_table_paths,$(call offset_table,doc/offsets.rst,\
+		$(foreach corner,ss tt ff,$(OFFSET_CASES)/clocks_func_$(corner)_report.txt),\
+		$(OFFSET_CASES)/offset_paths_ss_no_flit_report.txt $(OFFSET_CASES)/offset_paths_ff_report.txt,case,case),2,\
+		"paths flit ss")
+	$(call expect_failure,offset_table_clocks,$(call offset_table,doc/offsets.rst,\
+		$(OFFSET_CASES)/clocks_func_ss_no_pointer_report.txt \
+		$(foreach corner,tt ff,$(OFFSET_CASES)/clocks_func_$(corner)_report.txt),\
+		$(foreach corner,ss ff,$(OFFSET_CASES)/offset_paths_$(corner)_report.txt),case,case),2,"offset pointer ss")
+	$(call offset_table,doc/offsets.rst,$(foreach corner,ss tt ff,$(OFFSET_CASES)/clocks_func_$(corner)_report.txt),\
+		$(foreach corner,ss ff,$(OFFSET_CASES)/offset_paths_$(corner)_report.txt),case,case) > /dev/null
+	@echo "the offset table stops on each bad case and passes the whole reports"
 
 # hand-off views of the routed layout
 HANDOFF = $(FLOW_BUILD)/handoff
