@@ -158,7 +158,7 @@ offset-table-cases:
 	@echo "the offset table stops on each bad case and passes the whole reports"
 
 # hand-off views of the routed layout
-HANDOFF = $(FLOW_BUILD)/handoff
+HANDOFF ?= $(FLOW_BUILD)/handoff
 HANDOFF_SDC_DIR = $(HANDOFF)/objects/timing_model_sdc
 
 handoff:
