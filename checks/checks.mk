@@ -178,3 +178,37 @@ handoff:
 		test -s $(HANDOFF)/$$view || { echo "$$view was not written"; missing=1; }; done; test $$missing -eq 0
 	@for corner in $(CHECK_CORNERS); do echo "parasitics at $$corner: $$(cat $(HANDOFF)/parasitics_$$corner.txt)"; done
 	@! grep -q refused $(HANDOFF)/parasitics_*.txt || { echo "the views are written, but the extraction refused the layout"; exit 1; }
+
+# hand-off views read back as a parent's team reads them
+# The abstract and each timing model are read in a session of their own, and the netlist, SPEF and SDC are
+# timed flat at every mode and corner. A session that writes no report fails the read-back.
+PYTHON_EXE ?= python3
+SRAM_MASTERS = $(shell sed -n 's/^export SRAM_MASTERS = //p' flow/config.mk)
+GDS_ALLOW_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' flow/config.mk)
+READBACK_VIEWS ?= $(HANDOFF)
+READBACK_REPORTS ?= $(READBACK_VIEWS)/readback
+READBACK_SESSIONS = $(foreach corner,$(CHECK_CORNERS),abstract_$(corner)) \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),timing_$(mode)_$(corner)))
+
+readback_abstract = $(call check_session,handoff_abstract.tcl,abstract_$(1),HANDOFF_CORNER=$(1) \
+	HANDOFF_DIR=$(abspath $(2)) FINAL_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
+	CHECK_REPORT=$(abspath $(3))/abstract_$(1).txt,$(3)/abstract_$(1).txt)
+readback_timing = $(call check_session,handoff_timing.tcl,timing_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	CORNERS=$(call library_corner,$(2)) HANDOFF_DIR=$(abspath $(3)) \
+	CHECK_REPORT=$(abspath $(4))/timing_$(1)_$(2).txt,$(4)/timing_$(1)_$(2).txt)
+readback_gds = $(PYTHON_EXE) checks/handoff_gds.py $(1)/sbs.gds --def $(ORFS_RESULTS)/6_final.def --top sbs \
+	--masters $(SRAM_MASTERS) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(2)/gds.txt 2>&1 \
+	|| grep -q "^FAIL" $(2)/gds.txt || echo "FAIL gds sbs.gds: the read-back stopped" >> $(2)/gds.txt
+readback_verdict = failed=0; for session in $(2) gds; do \
+	test -s $(1)/$$session.txt || echo "FAIL $$session: no report" > $(1)/$$session.txt; \
+	cat $(1)/$$session.txt; grep -q "^FAIL" $(1)/$$session.txt && failed=1; done; test $$failed -eq 0
+
+.PHONY: handoff-readback
+
+handoff-readback:
+	mkdir -p $(READBACK_REPORTS)
+	$(foreach corner,$(CHECK_CORNERS),$(call readback_abstract,$(corner),$(READBACK_VIEWS),$(READBACK_REPORTS));)
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+		$(call readback_timing,$(mode),$(corner),$(READBACK_VIEWS),$(READBACK_REPORTS));))
+	rm -f $(READBACK_REPORTS)/gds.txt; $(call readback_gds,$(READBACK_VIEWS),$(READBACK_REPORTS))
+	@$(call readback_verdict,$(READBACK_REPORTS),$(READBACK_SESSIONS))
