@@ -203,7 +203,7 @@ readback_verdict = failed=0; for session in $(2) gds; do \
 	test -s $(1)/$$session.txt || echo "FAIL $$session: no report" > $(1)/$$session.txt; \
 	cat $(1)/$$session.txt; grep -q "^FAIL" $(1)/$$session.txt && failed=1; done; test $$failed -eq 0
 
-.PHONY: handoff-readback
+.PHONY: handoff-readback handoff-readback-cases
 
 handoff-readback:
 	mkdir -p $(READBACK_REPORTS)
@@ -212,3 +212,23 @@ handoff-readback:
 		$(call readback_timing,$(mode),$(corner),$(READBACK_VIEWS),$(READBACK_REPORTS));))
 	rm -f $(READBACK_REPORTS)/gds.txt; $(call readback_gds,$(READBACK_VIEWS),$(READBACK_REPORTS))
 	@$(call readback_verdict,$(READBACK_REPORTS),$(READBACK_SESSIONS))
+
+# A LEF and a GDS cut short and a missing SPEF, beside the other views of the hand-off, must each fail the
+# read-back with the view named.
+READBACK_CASES = $(READBACK_REPORTS)/cases
+handoff-readback-cases:
+	rm -rf $(READBACK_CASES); mkdir -p $(READBACK_CASES)/views
+	for view in $(HANDOFF)/sbs.v $(HANDOFF)/*.lib $(HANDOFF)/*.sdc; do ln -s $$(realpath $$view) $(READBACK_CASES)/views/; done
+	head -n 2000 $(HANDOFF)/sbs.lef > $(READBACK_CASES)/views/sbs.lef
+	head -c 1000000 $(HANDOFF)/sbs.gds > $(READBACK_CASES)/views/sbs.gds
+	$(call readback_abstract,ss,$(READBACK_CASES)/views,$(READBACK_CASES))
+	$(call readback_timing,func,ss,$(READBACK_CASES)/views,$(READBACK_CASES))
+	$(call readback_gds,$(READBACK_CASES)/views,$(READBACK_CASES))
+	cat $(READBACK_CASES)/abstract_ss.txt $(READBACK_CASES)/timing_func_ss.txt $(READBACK_CASES)/gds.txt
+	grep -q "^FAIL lef sbs.lef" $(READBACK_CASES)/abstract_ss.txt || { echo "the read-back passed a LEF cut short"; exit 1; }
+	grep -q "^FAIL spef sbs_ss.spef" $(READBACK_CASES)/timing_func_ss.txt \
+		|| { echo "the read-back passed a missing SPEF"; exit 1; }
+	grep -q "^FAIL gds sbs.gds" $(READBACK_CASES)/gds.txt || { echo "the read-back passed a GDS cut short"; exit 1; }
+	if ( $(call readback_verdict,$(READBACK_CASES),abstract_ss timing_func_ss) ) > /dev/null; then \
+		echo "the verdict passed the cases"; exit 1; fi
+	@echo "the read-back fails on the LEF cut short, the missing SPEF and the GDS cut short, each named"
