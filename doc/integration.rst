@@ -565,7 +565,7 @@ The chain list of run r12 (flow of commit a40b43e, with the placement and chains
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The hand-off views were last written and checked on layout r11 (README, Status), and none of layout r12 are recorded.
+``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layout r12 were written and each read back with ``make handoff-readback`` (runs, Hand-off views of r12). The sign-off command has not judged them.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +597,7 @@ Hand-off views
    * - SDC
      - sbs_func.sdc, sbs_shift.sdc
      - each mode's constraints as the routed layout resolves them at SS, with every port budget against its named reference pin
-     - use without the flat netlist, because each reference pin is a register clock pin inside the block
+     - use without the flat netlist, because each reference pin is a register clock pin inside the block. The reference pins are chosen at SS, so at TT and FF a port path can give another slack than with the budgets resolved at that corner. On r12 hold on clk_core at FF read +9.0 ps with these files against +6.2 ps with the budgets resolved at FF.
 
 The layout behind the views has had a drc check on 141 of the die's 703 windows, and markers of 14 rules that stock blocks also break were not judged (sign-off run r11, layout r11, commit 32f72f6). LVS traces metal and vias to the cells' pins, with no device extraction for ASAP7, and the antenna group was not applicable in sign-off run r11b.
 
@@ -613,4 +613,3 @@ The repository and the reports of runs r11b and r12 do not give the following fi
 * a sign-off verdict, and setup and hold from the sign-off command, on layout r12
 * the fault coverage and pattern count of the scan test
 * antenna figures at the pins
-* hand-off views of layout r12
