@@ -5,6 +5,9 @@ CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 # a whole sign-off run held 11 to 21 GB at four groups at a time
 SIGNOFF_JOBS ?= 4
+# --record for a run whose figures the later runs' record group compares with (runs/signoff.csv), --release
+# for the release bars
+SIGNOFF_FLAGS ?=
 CHECK_MODES = func shift
 CHECK_CORNERS = ss tt ff
 library_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typ,fast))
@@ -110,7 +113,8 @@ signoff-checks-cases:
 # status is kept in a file so that the command stands on a line of its own, which make -n only prints.
 signoff: $(ORFS_RESULTS)/6_final.def
 	rm -f $(FLOW_BUILD)/signoff_status.txt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/signoff; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(FLOW_BUILD)/signoff; \
 		echo $$? > $(FLOW_BUILD)/signoff_status.txt
 	$(MAKE) --no-print-directory -k signoff-checks scan-sim reset-xsim; checks=$$?; \
 	test "$$(cat $(FLOW_BUILD)/signoff_status.txt)" = 0 || echo "the sign-off command fails"; \
