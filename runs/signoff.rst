@@ -178,3 +178,59 @@ clocks
 Not signed off: SIGNOFF FAIL. The four groups that read the timing audit failed because its session for mode func at SS ran past the time-out, which counts as a failure. The audit traces every one of 5,575 ports from and to the registers, first without the SDC's exceptions and then with them, in a single thread. Its output file held 5,575 ports of the first pass and 5,388 of the second when it was stopped, so it needed a few more minutes. The first pass went at about 75 ports a minute and the second at about 52, while trial layouts and a CI build ran beside it. The configuration now has patience = 5 (300 minutes). Every other group that judges the layout passed, and mutants is open as listed. So r11 has no whole run with a verdict other than FAIL yet, and the audit groups have still not been judged on a routed layout. They pass on the placed layout in the early run that CI makes.
 
 The run was made with --record, so it wrote its 13 main figures to runs/signoff.csv, the file that the record group compares later runs with. The command writes that file; it is committed as written. The own checks of make signoff on r11 fail where signoff/pending says: clk_core insertion and skew, and, since the match check was added, the clk_reg tree's match to clk_core in mode shift.
+
+Sixth run, r12, whole
+---------------------
+
+Layout r12 built again from a clean clone of commit 9af427e (RTL of 61b987f; the flow's files are those of a40b43e, and the rebuilt layout has the same 158,327 cells, the same 3 global-route edges one track into the reserve and no router violation), configuration of the same commit (patience = 5). ``make signoff`` ran the sign-off command (``signoff run signoff/sbs.toml -D build=build/flow -j 4 --out build/flow/signoff``) with nothing else on the machine, and it reached its verdict line in 7,710 s. The timing audit went at about 117 ports a minute in its first pass and 85 in its second, and ended in about 110 minutes.
+
+::
+
+    PASS  slack        36 of 36 items passed, 1052 s
+    PASS  ir           2 of 2 items passed, 2008 s
+    PASS  drc          3 of 3 items passed, 3937 s
+            note: the deck ran on 141 of the die's 703 windows; --seed draws others
+            note: 135271 markers lie in 14 rules that stock blocks break too, and are not judged
+    OPEN  mutants      1 of 2 items passed, 4423 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  exceptions   3 of 3 items passed, 7706 s
+    FAIL  clocks       15 of 16 items passed, 7708 s
+            fail port_skew/func/SS/clk_core: 0.035256 ns (at most 0.0339),
+            g_vault[6].u_staging.credit_return$_SDFF_PP0_/CLK at 0.3456, mean 0.3103; 1 of 8768 port registers over
+    PASS  constrained  19 of 19 items passed, 7708 s
+    PASS  sdc          25 of 25 items passed, 7710 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       14 of 15 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+            exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL sbs (not signed off): 26 passed; failed: clocks, record; open: mutants; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+slack        pass       36 of 36; worst setup +3.1 ps (func, SS, vault3_rsp_data[57] into a crossbar slot),
+                        worst hold +5.5 ps (func, FF, vault3_rsp_data[76] into a crossbar slot) and +0.9 ps
+                        (shift, FF, an ingress FIFO word into its skid register in g_link[2]); shift TT +2.4 ps
+ir           pass       2 of 2, 14.6 mV on VDD (2.08%) and 17.4 mV on VSS (2.48%)
+power        pass       5 of 5, 275.2 mW in the block, 180.8 mW of it in the SRAMs' stated figures
+drc          pass       3 of 3, 141 of the die's 703 windows
+mutants      open       25 of 30 general, 17 of 20 control, as signoff/pending lists
+goals        pass       6 of 6, 2.712 and 2.709 flits per cycle, latency 9 and 8 cycles
+sdc,         pass       25, 19 and 3 items: the first judgement of the timing audit on a routed layout;
+constrained,            224,953 timed endpoints, 17 exceptions over 4,190 endpoints
+exceptions
+clocks       fail       15 of 16: one port register of clk_core, 35.3 ps after the mean of the 8,768 port
+                        registers at SS (limit 33.9 ps, 5% of the period); 32.8 ps at TT and 31.3 ps at FF,
+                        within. clk_link 4.0 ps, clk_reg 1.0 ps, clock slew 30.1 ps against 60
+record       fail       14 of 15: the figures of the timing audit are not in runs/signoff.csv, which run r11b
+                        wrote when its audit timed out; every recorded figure is within its tolerance
+passed       pass       lock, size, placement, structure, design, grid, crossings, equiv, lvs, rtl, coverage,
+                        electrical, parasitics, corners, bench (18 of 18), macros, gatesim (24 of 24), routing
+============ ========== ===================================================================================
+
+Not signed off: SIGNOFF FAIL. The audit groups have their first verdict on a routed layout, and pass. The clocks group fails on one register, g_vault[6].u_staging.credit_return, whose D comes from the port vault6_req_ready. The placer put it among the central queue logic, and the leaf that clocks it there arrives 26 ps after the leaf of the rest of its staging unit, so it is 1.4 ps outside the port skew's window at SS. The own clock checks judge insertion and skew of all registers (55.7 ps against 60) and so could not see a window for the port registers alone. The record group fails because runs/signoff.csv holds the 13 figures of run r11b, whose audit did not end; a run with --record writes the four that are missing.
+
+Against r11b, setup at SS rose from +2.8 to +3.1 ps and hold in mode func at FF fell from +6.5 to +5.5 ps; hold in mode shift at FF, which r11b did not give as a figure of its own, is +0.9 ps. The routed hold repair aims at 0.5 ps of margin, so this is as the flow intends, but it leaves less than the 4 to 6 ps that a parent's flat timing may take from a block's hold (Integration of the SBS switch lists it). The own checks of make signoff (make signoff-checks, scan-sim, reset-xsim) ran after the command and passed, with the figures of runs/clock_route.rst for r12.
