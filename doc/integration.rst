@@ -1,7 +1,7 @@
 Integration of the SBS switch
 =============================
 
-The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout described here is run r12, the default flow of commit a40b43e on the RTL of commit 61b987f, with 158,327 cells after routing. The power and drop figures come from sign-off run r11b on the earlier layout r11 (flow of commit 32f72f6, configuration of commit 8a87b33), because no sign-off run on r12 has a verdict yet. The block is not signed off, and the last verdict, that of run r11b, is SIGNOFF FAIL on the time-out of a timing audit (Sign-off, Fifth run, r11, whole).
+The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout described here is run r12, the default flow of commit a40b43e on the RTL of commit 61b987f, with 158,327 cells after routing. The power, drop and sign-off timing figures come from the whole sign-off run on r12, built again from a clean clone of commit 9af427e, whose flow files are those of a40b43e (Sign-off, Sixth run, r12, whole). The block is not signed off: that run's verdict is SIGNOFF FAIL, because one port register of clk_core lies 1.4 ps outside the port skew's window at SS and the run record lacks four figures.
 
 The settings quoted below (flow/config.mk, flow/pins.tcl, flow/pdn.tcl and the constraints) are those of commit a40b43e, which run r12 used. The pins, the power grid and the constraints are the same in layout r11.
 
@@ -131,7 +131,7 @@ The fifth VSS column would fall at x = 183.58 um, outside the die, so the analys
 Static drop
 ~~~~~~~~~~~
 
-The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switch, Floorplan). Sign-off run r11b (layout r11, flow of commit 32f72f6, configuration of commit 8a87b33) measured the figures below, which leave 0.97% of the budget on VDD and 0.52% on VSS for the drop ahead of the feed points.
+The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switch, Floorplan). The sign-off run on r12 (Sign-off, Sixth run, r12, whole) measured the figures below, which leave 0.92% of the budget on VDD and 0.52% on VSS for the drop ahead of the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -141,15 +141,15 @@ The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switc
      - Share of the 3% limit
      - Run, commit
    * - VDD
-     - 14.2 mV, 2.03%
-     - 68%
-     - sign-off run r11b, layout r11, 32f72f6
+     - 14.6 mV, 2.08%
+     - 69%
+     - sign-off run on r12, 9af427e
    * - VSS
      - 17.4 mV, 2.48%
      - 83%
-     - sign-off run r11b, layout r11, 32f72f6
+     - sign-off run on r12, 9af427e
 
-Layout r12 has the same grid, pins and feed points but other clock trees and hold buffers, and no drop figure of its own yet. No dynamic drop was analysed.
+Run r11b read 14.2 mV (2.03%) and 17.4 mV (2.48%) on layout r11, which has the same grid, pins and feed points. No dynamic drop was analysed.
 
 Power
 -----
@@ -168,8 +168,11 @@ The sign-off command takes its power from its own activity run of the bench, wit
    * - power of the block
      - 275.3 mW
      - sign-off run r11b, layout r11, 32f72f6, configuration of commit 8a87b33, as it recorded the figure in runs/signoff.csv
+   * - power of the block, TT, mode func
+     - 275.2 mW; by the command's groups 180.8 mW macros, 43.3 mW registers, 33.5 mW logic, 17.7 mW clock network; leakage 3.4 mW
+     - sign-off run on r12, 9af427e (Sign-off, Sixth run, r12, whole)
 
-The plan had assumed 86 mW, the macros and about 40 mW of logic. The record does not state the corner of the power figure, nor its split into leakage and switching, by clock domain or in mode shift, and no power figure of layout r12 exists.
+The plan had assumed 86 mW, the macros and about 40 mW of logic. The power session of the sign-off command reads the TT Liberty and the TT extraction. No figure splits the power by clock domain or gives it in mode shift.
 
 Clocks
 ------
@@ -419,7 +422,7 @@ Mode func:
      - 10 fF
      - 4,700 ps
 
-The link layer abuts the west edge, so its output load is lighter. The block's input and output registers stand at the link and vault pins, and the vault ports reach their registers through at most a buffer. The vault budget leaves the block no spare time. The worst setup slack of sign-off run r11b is +2.8 ps, on vault9_rsp_data[76] into a crossbar slot (func, SS), and the routed clock report of run r12 reads +0.6 ps on clk_core at SS. The parent must therefore keep within 340 ps outside.
+The link layer abuts the west edge, so its output load is lighter. The block's input and output registers stand at the link and vault pins, and the vault ports reach their registers through at most a buffer. The vault budget leaves the block no spare time. The worst setup slack of the sign-off run on r12 is +3.1 ps, on vault3_rsp_data[57] into a crossbar slot (func, SS), and the routed clock report of run r12 reads +0.6 ps on clk_core at SS. The parent must therefore keep within 340 ps outside.
 
 The other ports of mode func:
 
@@ -475,6 +478,8 @@ Mode shift:
      - 10 fF
 
 The tester strobes at 40% of the shift period. In this mode test_mode is held at 1, clk_core, clk_link and clk_reg are held at 0, and scan_en is free, so that shift and capture are both timed.
+
+Hold inside the block is met with little margin. The sign-off run on r12 gives a worst hold slack of +5.5 ps in mode func at FF (vault3_rsp_data[76] into a crossbar slot) and +0.9 ps in mode shift at FF (an ingress FIFO word into its skid register, clocked by clk_shift), since the routed hold repair aims at 0.5 ps. A parent that times the block flat, with its own extraction and clock arrival at the pins, can read hold inside the block a few picoseconds worse than the block alone, so it must time hold at FF in both modes on the flat netlist and repair there.
 
 Resets
 ------
@@ -604,12 +609,11 @@ The layout behind the views has had a drc check on 141 of the die's 703 windows,
 Figures not available
 ---------------------
 
-The repository and the reports of runs r11b and r12 do not give the following figures:
+The repository and the reports of the runs named here do not give the following figures:
 
 * the capacitance of the clock pins and the other input pins
-* the power of layout r12, the corner of any power figure, and its split into leakage and switching, by clock domain or in mode shift
+* the power by clock domain or in mode shift
 * the supply current per net and any electromigration limit of the supply pins
-* the static drop of layout r12, and dynamic drop on any layout
-* a sign-off verdict, and setup and hold from the sign-off command, on layout r12
+* dynamic drop on any layout
 * the fault coverage and pattern count of the scan test
 * antenna figures at the pins
