@@ -21,3 +21,13 @@ proc report_failing_table {file count} {
 proc repair_hold_misses {args} {
     repair_timing -hold -hold_missed_only {*}$args
 }
+
+# timing endpoints (register data pins with checks, and output ports) that the given ports or pins reach
+proc fanout_endpoints {from} {
+    return [get_fanout -from $from -flat -endpoints_only]
+}
+
+# timing startpoints (register clock pins and input ports) that reach the given ports or pins
+proc fanin_startpoints {to} {
+    return [get_fanin -to $to -flat -startpoints_only]
+}
