@@ -192,3 +192,12 @@ cells after routing                  157,453    167,260    158,327    172,000
 ==================================== ========== ========== ========== ========
 
 The clk_reg and clk_link rows give how early the tree's mean flop arrival is against clk_core's, so a negative figure is late. The routed gate's hold on r12 (+3.5 ps) is lower than t7's, since t7's padding also raised the narrowest ends, and it is above the 2.8 ps of r11.
+
+Port registers within the port skew's window (r13)
+--------------------------------------------------
+
+The whole sign-off run on r12 failed its clocks group on one register (Sign-off, Sixth run, r12, whole): g_vault[6].u_staging.credit_return, whose D comes from vault6_req_ready, sat 35.3 ps after the mean clock arrival of the 8,768 port registers of clk_core at SS, against a window of 5% of the period (33.9 ps). The placer had put it among the central queue logic, whose leaves are the latest of the tree, while the rest of its staging unit arrives near the mean. The own checks judge insertion and skew over all registers (55.7 ps against 60) and have no window of the port registers alone.
+
+The routed taps pass now ends with a port register window (flow/route_taps.tcl, commit 16f1008): the registers that a data port reaches or that reach one, clock and test-control ports left out, are timed on the extracted layout, and each more than the window less 4 ps from their mean is moved to the nearest leaf within 40 um, under the same clock gate or root mux, whose registers arrive within half that from the mean. Only the two leaf nets are routed again. The move costs the register's own paths little: its D path from the port had 66 ps of setup at SS, and the hold of its scan successor 53 ps at FF, against the 20 to 25 ps that the move takes.
+
+Run r13 is r12 with this step, built from the tree stage onward with the scripts of commit 16f1008 on r12's synthesis, floorplan and placement. Its tree, global and first detailed route gave the same database as r12's (the same checksum of 5_2_route.odb before the repair passes). The step found 8,800 port registers of clk_core with a mean of 333.9 ps at SS in the flow's own timing (the sign-off command reads 310.3 ps over its 8,768) and moved credit_return, 33.3 ps late, to a leaf 11.7 um away that arrives 13.0 ps after the mean. It also flagged g_link[2].u_link.u_ingress.shift_select[26], 33.4 ps late, and found no leaf within reach; the command does not count that register among the port registers. clk_link's 1,063 port registers lie within 5.1 ps. The router left no violation, and the routed gate reads setup +4.8 ps and hold +3.5 ps on clk_core, 0 unrouted nets, as on r12. The cell count is r12's (158,327).
