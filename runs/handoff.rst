@@ -114,3 +114,8 @@ Not read or not checked
 * The SDC of each mode was read and timed at every corner, and its reference pins were chosen at SS.
 * The scan chain list is not a view and was not read.
 * The sign-off command was not run on these views or on layout r12 for this record.
+
+Views of r13
+------------
+
+Layout r13 (runs/clock_route.rst, "Port registers within the port skew's window") differs from r12 by one register moved to another clock leaf and its two leaf nets routed again. Its views were written and read back by the same three targets, with the hand-off rules of commit 16f1008 (unchanged since 57f9369), 4 threads a session, at low priority beside the whole sign-off run on r13. The extraction took the layout clean at SS, TT and FF, and the read-back gave 41 PASS lines and no FAIL. Every figure of the tables above came out the same on r13: the sizes of the views, the pins, arc sets and timed ends of the models, the instance count of the netlist, the GDS's top cell and outline, and the worst slack of every mode, corner and clock of the flat timing (setup +0.6 ps on clk_core at SS, hold +9.0 ps on clk_core at FF and +0.7 ps in mode shift at FF). The bad cases failed as above, each with its view named. The sign-off command was not run on the views.
