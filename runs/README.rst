@@ -25,6 +25,7 @@ clock_route t7     GDS, trial CLOCK_FRONTS = 1    e3c1f1b     +0.7 (SS)    n/a  
 clock_route r12    GDS, default trees             a40b43e     +0.6 (SS)    n/a        +6.2 (FF)  3 edges    0      26,723
 clock_route r13    GDS, port register window      16f1008     +4.8 (gate)  n/a        +3.5 gate  3 edges    0      26,723
 signoff r12        whole run, FAIL (port skew)    9af427e     +3.1 (SS)    n/a        +0.9 (FF)  n/a        pass   26,723
+signoff r13        whole run, SIGNOFF OPEN        16f1008     +2.9 (SS)    n/a        +0.9 (FF)  n/a        pass   26,723
 handoff r12        views written and read back    57f9369     +0.6 (SS)    n/a        see record n/a        n/a    n/a
 handoff r13        views written and read back    16f1008     +0.6 (SS)    n/a        see record n/a        n/a    n/a
 ================== ============================== =========== ============ ========== ========== ========== ====== ============

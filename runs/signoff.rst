@@ -234,3 +234,51 @@ passed       pass       lock, size, placement, structure, design, grid, crossing
 Not signed off: SIGNOFF FAIL. The audit groups have their first verdict on a routed layout, and pass. The clocks group fails on one register, g_vault[6].u_staging.credit_return, whose D comes from the port vault6_req_ready. The placer put it among the central queue logic, and the leaf that clocks it there arrives 26 ps after the leaf of the rest of its staging unit, so it is 1.4 ps outside the port skew's window at SS. The own clock checks judge insertion and skew of all registers (55.7 ps against 60) and so could not see a window for the port registers alone. The record group fails because runs/signoff.csv holds the 13 figures of run r11b, whose audit did not end; a run with --record writes the four that are missing.
 
 Against r11b, setup at SS rose from +2.8 to +3.1 ps and hold in mode func at FF fell from +6.5 to +5.5 ps; hold in mode shift at FF, which r11b did not give as a figure of its own, is +0.9 ps. The routed hold repair aims at 0.5 ps of margin, so this is as the flow intends, but it leaves less than the 4 to 6 ps that a parent's flat timing may take from a block's hold (Integration of the SBS switch lists it). The own checks of make signoff (make signoff-checks, scan-sim, reset-xsim) ran after the command and passed, with the figures of runs/clock_route.rst for r12.
+
+Seventh run, r13, whole: SIGNOFF OPEN
+-------------------------------------
+
+Layout r13 (runs/clock_route.rst, "Port registers within the port skew's window"), configuration of commit 16f1008. The checkout was a clean clone of 16f1008. Its build folder was seeded with the build of r13, which the same scripts had made in another checkout from the tree stage onward on r12's synthesis, floorplan and placement, and the tracked files were dated before it, so ``make -n signoff`` showed no stage of the flow. ``make signoff SIGNOFF_FLAGS=--record`` ran the sign-off command (``signoff run signoff/sbs.toml -D build=build/flow -j 4 --record --out build/flow/signoff``), which reached its verdict line in 6,697 s, and then the own checks and the scan and reset simulations. The hand-off views, the offset table and the bad cases of the simulations were made from a copy of the layout at low priority beside the run's first hour (runs/handoff.rst); the timing audit ran alone after that, at about 123 ports a minute in its first pass.
+
+::
+
+    PASS  slack        36 of 36 items passed, 866 s
+    PASS  ir           2 of 2 items passed, 1593 s
+    PASS  drc          3 of 3 items passed, 3445 s
+    OPEN  mutants      1 of 2 items passed, 3880 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  exceptions   3 of 3 items passed, 6694 s
+    PASS  clocks       16 of 16 items passed, 6695 s
+    PASS  constrained  19 of 19 items passed, 6695 s
+    PASS  sdc          25 of 25 items passed, 6697 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sbs (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+clocks       pass       16 of 16. Port skew of clk_core 20.4 ps at SS (g_vault[2].u_staging.credit_return),
+                        17.9 ps at TT and 18.8 ps at FF, against 33.9; it was 35.3, 32.8 and 31.3 ps on r12.
+                        clk_link 5.7 ps, clk_reg 1.6 ps, clk_shift 40.0 ps against 250, clock slew 30.1 ps
+slack        pass       36 of 36; worst setup +2.9 ps (func, SS, vault3_rsp_data[57] into a crossbar slot),
+                        worst hold +5.5 ps (func, FF) and +0.9 ps (shift, FF, an ingress FIFO word into its
+                        skid register in g_link[2]); shift TT +3.0 ps
+sdc,         pass       25, 19 and 3 items; 224,953 timed endpoints, 17 exceptions over 4,190 endpoints
+constrained,
+exceptions
+ir           pass       2 of 2, 14.6 mV on VDD (2.08%) and 17.4 mV on VSS (2.48%)
+power        pass       5 of 5, 275.2 mW at TT
+drc          pass       3 of 3, 141 of the die's 703 windows; 135,269 markers of 14 rules that stock blocks
+                        break too, not judged
+mutants      open       25 of 30 general, 17 of 20 control, as signoff/pending lists
+goals        pass       6 of 6, 2.712 and 2.709 flits per cycle, latency 9 and 8 cycles
+record       n/a        the run wrote its 17 figures to runs/signoff.csv, which later runs compare with
+passed       pass       lock, size, placement, structure, design, grid, crossings, equiv, lvs, rtl, coverage,
+                        electrical, parasitics, corners, bench (18 of 18), macros, gatesim (24 of 24), routing
+============ ========== ===================================================================================
+
+Not signed off: SIGNOFF OPEN, with mutants the only open item, as signoff/pending lists it. This is the first whole run of the design that reaches a verdict other than FAIL. Against r12 the port skew of clk_core fell from 35.3 to 20.4 ps at SS, setup at SS from +3.1 to +2.9 ps, and every other figure stayed. The own checks of make signoff passed on r13 with r12's figures: insertion 369.1 ps (func) and 371.6 ps (shift) at SS, skew 55.7 ps, clk_reg 16.6 ps late in mode func and 32.2 ps early in mode shift at FF, clk_link within 14.3 ps, every offset within 12.5 ps of plan, hold buffers 4.41%, SLVT 7.52%, utilization 61.96% at the start and 66.52% routed; the scan shift and reset simulations passed. The runs/signoff.csv of this run is committed as the command wrote it.
