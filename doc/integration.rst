@@ -1,7 +1,7 @@
 Integration of the SBS switch
 =============================
 
-The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout described here is run r12, the default flow of commit a40b43e on the RTL of commit 61b987f, with 158,327 cells after routing. The power, drop and sign-off timing figures come from the whole sign-off run on r12, built again from a clean clone of commit 9af427e, whose flow files are those of a40b43e (Sign-off, Sixth run, r12, whole). The block is not signed off: that run's verdict is SIGNOFF FAIL, because one port register of clk_core lies 1.4 ps outside the port skew's window at SS and the run record lacks four figures.
+The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout of release 1.0 is run r13, the flow of commit 16f1008 on the RTL of commit 61b987f, with 158,327 cells after routing. It is run r12 (flow of commit a40b43e) with one port register of clk_core, g_vault[6].u_staging.credit_return, moved to an earlier clock leaf and its two leaf nets routed again, so the pins, grid, trees, offsets and every own-check figure that name r12 below hold for r13 too. The power, drop and sign-off timing figures come from the whole sign-off run on r13 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN). The block is not signed off: that run's verdict is SIGNOFF OPEN, with the mutant score below its bar the only open item.
 
 The settings quoted below (flow/config.mk, flow/pins.tcl, flow/pdn.tcl and the constraints) are those of commit a40b43e, which run r12 used. The pins, the power grid and the constraints are the same in layout r11.
 
@@ -131,7 +131,7 @@ The fifth VSS column would fall at x = 183.58 um, outside the die, so the analys
 Static drop
 ~~~~~~~~~~~
 
-The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switch, Floorplan). The sign-off run on r12 (Sign-off, Sixth run, r12, whole) measured the figures below, which leave 0.92% of the budget on VDD and 0.52% on VSS for the drop ahead of the feed points.
+The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switch, Floorplan). The sign-off run on r13 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN) measured the figures below, as the run on r12 did, which leave 0.92% of the budget on VDD and 0.52% on VSS for the drop ahead of the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +143,11 @@ The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switc
    * - VDD
      - 14.6 mV, 2.08%
      - 69%
-     - sign-off run on r12, 9af427e
+     - sign-off run on r13, 16f1008
    * - VSS
      - 17.4 mV, 2.48%
      - 83%
-     - sign-off run on r12, 9af427e
+     - sign-off run on r13, 16f1008
 
 Run r11b read 14.2 mV (2.03%) and 17.4 mV (2.48%) on layout r11, which has the same grid, pins and feed points. No dynamic drop was analysed.
 
@@ -170,7 +170,7 @@ The sign-off command takes its power from its own activity run of the bench, wit
      - sign-off run r11b, layout r11, 32f72f6, configuration of commit 8a87b33, as it recorded the figure in runs/signoff.csv
    * - power of the block, TT, mode func
      - 275.2 mW; by the command's groups 180.8 mW macros, 43.3 mW registers, 33.5 mW logic, 17.7 mW clock network; leakage 3.4 mW
-     - sign-off run on r12, 9af427e (Sign-off, Sixth run, r12, whole)
+     - sign-off run on r13, 16f1008 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN); the run on r12 gave the same
 
 The plan had assumed 86 mW, the macros and about 40 mW of logic. The power session of the sign-off command reads the TT Liberty and the TT extraction. No figure splits the power by clock domain or gives it in mode shift.
 
@@ -422,7 +422,7 @@ Mode func:
      - 10 fF
      - 4,700 ps
 
-The link layer abuts the west edge, so its output load is lighter. The block's input and output registers stand at the link and vault pins, and the vault ports reach their registers through at most a buffer. The vault budget leaves the block no spare time. The worst setup slack of the sign-off run on r12 is +3.1 ps, on vault3_rsp_data[57] into a crossbar slot (func, SS), and the routed clock report of run r12 reads +0.6 ps on clk_core at SS. The parent must therefore keep within 340 ps outside.
+The link layer abuts the west edge, so its output load is lighter. The block's input and output registers stand at the link and vault pins, and the vault ports reach their registers through at most a buffer. The vault budget leaves the block no spare time. The worst setup slack of the sign-off run on r13 is +2.9 ps, on vault3_rsp_data[57] into a crossbar slot (func, SS), and the routed clock report of run r12 reads +0.6 ps on clk_core at SS. The parent must therefore keep within 340 ps outside.
 
 The other ports of mode func:
 
@@ -479,7 +479,7 @@ Mode shift:
 
 The tester strobes at 40% of the shift period. In this mode test_mode is held at 1, clk_core, clk_link and clk_reg are held at 0, and scan_en is free, so that shift and capture are both timed.
 
-Hold inside the block is met with little margin. The sign-off run on r12 gives a worst hold slack of +5.5 ps in mode func at FF (vault3_rsp_data[76] into a crossbar slot) and +0.9 ps in mode shift at FF (an ingress FIFO word into its skid register, clocked by clk_shift), since the routed hold repair aims at 0.5 ps. A parent that times the block flat, with its own extraction and clock arrival at the pins, can read hold inside the block a few picoseconds worse than the block alone, so it must time hold at FF in both modes on the flat netlist and repair there.
+Hold inside the block is met with little margin. The sign-off runs on r12 and r13 give a worst hold slack of +5.5 ps in mode func at FF (vault3_rsp_data[76] into a crossbar slot) and +0.9 ps in mode shift at FF (an ingress FIFO word into its skid register, clocked by clk_shift), since the routed hold repair aims at 0.5 ps. A parent that times the block flat, with its own extraction and clock arrival at the pins, can read hold inside the block a few picoseconds worse than the block alone, so it must time hold at FF in both modes on the flat netlist and repair there.
 
 Resets
 ------
@@ -570,7 +570,7 @@ The chain list of run r12 (flow of commit a40b43e, with the placement and chains
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layout r12 were written and each read back with ``make handoff-readback`` (runs, Hand-off views of r12). The sign-off command has not judged them.
+``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layouts r12 and r13 were written and each read back with ``make handoff-readback``, with the same figures (runs, Hand-off views of r12, Views of r13). The sign-off command has not judged them.
 
 .. list-table::
    :header-rows: 1
