@@ -238,7 +238,7 @@ Against r11b, setup at SS rose from +2.8 to +3.1 ps and hold in mode func at FF 
 Seventh run, r13, whole: SIGNOFF OPEN
 -------------------------------------
 
-Layout r13 (runs/clock_route.rst, "Port registers within the port skew's window"), configuration of commit 16f1008. The checkout was a clean clone of 16f1008. Its build folder was seeded with the build of r13, which the same scripts had made in another checkout from the tree stage onward on r12's synthesis, floorplan and placement, and the tracked files were dated before it, so ``make -n signoff`` showed no stage of the flow. ``make signoff SIGNOFF_FLAGS=--record`` ran the sign-off command (``signoff run signoff/sbs.toml -D build=build/flow -j 4 --record --out build/flow/signoff``), which reached its verdict line in 6,697 s, and then the own checks and the scan and reset simulations. The hand-off views, the offset table and the bad cases of the simulations were made from a copy of the layout at low priority beside the run's first hour (runs/handoff.rst); the timing audit ran alone after that, at about 123 ports a minute in its first pass.
+Layout r13 (runs/clock_route.rst, "Port registers within the port skew's window"), configuration of commit 16f1008. The checkout was a clean clone of 16f1008. Its build folder was seeded with the build of r13, which the same scripts had made in another checkout from the tree stage onward on r12's synthesis, floorplan and placement, and the tracked files were dated before it, so ``make -n signoff`` showed no stage of the flow. ``make signoff SIGNOFF_FLAGS=--record`` ran the sign-off command (``signoff run signoff/sbs.toml -D build=build/flow -j 4 --record --out build/flow/signoff``), which reached its verdict line in 6,697 s, and then the own checks and the scan and reset simulations. The hand-off views, the offset table and the bad cases of the simulations were made from a copy of the layout at low priority beside the run's first hour (runs/handoff.rst); the timing audit ran alone after that, at about 123 ports a minute in its second pass.
 
 ::
 
