@@ -170,7 +170,7 @@ Hold buffers on scan inputs. The hold repair of each routed pass counts, besides
 
 The routed passes now mend the ends that miss their margin of 0.5 ps and nothing else (commits fbcfc1c and c9894dd). The repair after global route is the flow's own stage and still pads. On r12 it mended its 531 misses with 1,304 buffers and then added about 2,700 more at ends that already met hold, which is most of the remaining gap to r11.
 
-Default trees. The tree-stage steps of the trials are the default since commit 6ed1b0f, and the switch is gone. The root buffer at each clock port is chosen per run, as the size of five that gives the clock's flops the earliest mean arrival. r12 chose BUFx6f for clk_core and clk_link and BUFx12f for clk_reg, the sizes that the trials had fixed. The clk_link and clk_reg trees are matched in both modes at the tree stage with the same 15 ps aim, and again on the routed layout's extracted wires before the SRAM taps are set once more, in place of the -15 ps constant for clk_reg. On r12 the routed clk_reg tree came 32 ps earlier against clk_core in mode func than the tree stage's estimate (16.7 ps early in mode func and 58.0 ps in mode shift, taken behind the root muxes), and the routed match added one root buffer, which left it 17.1 ps late and 24.5 ps early. The own check, which times mode shift itself, reads 31.5 ps early in mode shift. The second setup repair of the first routed pass, which changed no cell, and the tap swap, which was never chosen, are gone, and the helpers that the tree stage and the tap pass shared are in flow/clock_tree.tcl.
+Default trees. The tree-stage steps of the trials are the default since commit 6ed1b0f, and the switch is gone. The root buffer at each clock port is chosen per run, as the size of five that gives the clock's flops the earliest mean arrival. r12 chose BUFx6f for clk_core and clk_link and BUFx12f for clk_reg, the sizes that the trials had fixed. The clk_link and clk_reg trees are matched in both modes at the tree stage with the same 15 ps aim, and again on the routed layout's extracted wires before the SRAM taps are set once more, in place of the -15 ps constant for clk_reg. On r12 the routed clk_reg tree came 32 ps earlier against clk_core in mode func than the tree stage's estimate (16.7 ps early in mode func and 58.0 ps in mode shift, taken behind the root muxes), and the routed match added one root buffer, which left it 17.1 ps late and 24.5 ps early. The own check, which times mode shift itself, reads 31.5 ps early in mode shift. The second setup repair of the first routed pass, which changed no cell, and the tap swap, which was never chosen, are gone, and the procedures that the tree stage and the tap pass shared are in flow/clock_tree.tcl.
 
 Run r12 took the synthesis, floorplan and placement of r11, whose inputs are unchanged, and ran the tree stage onward with the scripts of commit a40b43e, 40 minutes on 8 threads. The tree stage's own clock report misses the reorder read offsets at TT and FF (up to 18.3 ps off at FF), and the report after global route misses 3 groups at SS and FF, before the tap pass sets them again, as on t7. The routed reports, the own checks of make signoff-checks, the routed gate and the scan and reset simulations pass.
 
