@@ -119,7 +119,10 @@ export POST_DETAIL_ROUTE_TCL = $(SBS_HOME)/flow/route_keep.tcl
 # Hold is mended once more on extracted parasitics after the route, at the ends that miss this margin alone.
 # The repair otherwise pads every end that meets hold narrowly, against coupling and variation that sign-off
 # does not time, and on one layout that took 8,900 hold cells on scan inputs in the two routed passes.
-export ECO_HOLD_MARGIN = 0.5
+# The margin leaves about 6 ps of hold at sign-off for a parent that times the block flat, which may take 4 to
+# 6 ps of it. With 0.5 ps the sign-off gave +0.9 ps in mode shift at FF, with 56 ends below 8 ps; with 7 ps it
+# gave +5.9 ps in both modes, at one SRAM address pin whose clock tap is set after the repair.
+export ECO_HOLD_MARGIN = 7
 # Setup is mended first, with a margin for the difference between this extraction and sign-off's.
 export ECO_SETUP_MARGIN = 10
 

@@ -75,7 +75,6 @@ foreach {group offset} $clock_offsets {
 }
 puts "route taps: $changed SRAM clock pins changed, $serial buffers added"
 
-
 # Port registers
 # The registers that a data port reaches, or that reach one, share the port budgets, so their clock arrivals
 # must lie within 5% of the period of their mean at the slow corner (the port skew). Clock and test-control
