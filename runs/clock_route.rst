@@ -201,3 +201,30 @@ The whole sign-off run on r12 failed its clocks group on one register (Sign-off,
 The routed taps pass now ends with a port register window (flow/route_taps.tcl, commit 16f1008): the registers that a data port reaches or that reach one, clock and test-control ports left out, are timed on the extracted layout, and each more than the window less 4 ps from their mean is moved to the nearest leaf within 40 um, under the same clock gate or root mux, whose registers arrive within half that from the mean. Only the two leaf nets are routed again. The move costs the register's own paths little: its D path from the port had 66 ps of setup at SS, and the hold of its scan successor 53 ps at FF, against the 20 to 25 ps that the move takes.
 
 Run r13 is r12 with this step, built from the tree stage onward with the scripts of commit 16f1008 on r12's synthesis, floorplan and placement. Its tree, global and first detailed route gave the same database as r12's (the same checksum of 5_2_route.odb before the repair passes). The step found 8,800 port registers of clk_core with a mean of 333.9 ps at SS in the flow's own timing (the sign-off command reads 310.3 ps over its 8,768) and moved credit_return, 33.3 ps late, to a leaf 11.7 um away that arrives 13.0 ps after the mean. It also flagged g_link[2].u_link.u_ingress.shift_select[26], 33.4 ps late, and found no leaf within reach; the command does not count that register among the port registers. clk_link's 1,063 port registers lie within 5.1 ps. The router left no violation, and the routed gate reads setup +4.8 ps and hold +3.5 ps on clk_core, 0 unrouted nets, as on r12. The cell count is r12's (158,327).
+
+Routed hold margin (r14)
+------------------------
+
+The whole sign-off run on r13 met hold by +0.9 ps in mode shift at FF (an ingress FIFO word of g_link[2] into its skid register, both on clk_shift) and by +5.5 ps in mode func at FF (vault3_rsp_data[76] into a crossbar slot). A parent that times the block flat may take 4 to 6 ps of a block's hold (Integration of the SBS switch, Port budgets). In the command's timing of r13, 56 ends lay below 8 ps of hold in mode shift at FF and 3 in mode func at FF; at SS and at TT one end of mode shift lay below 6 ps (+5.3 and +3.0 ps). The margin of the routed hold repair, which mends only the ends that miss it, was therefore raised from 0.5 to 7 ps (commit 7e57d87). No other input of the flow changed.
+
+Run r14 took r13's synthesis, floorplan, placement, tree and global route, whose inputs are unchanged, and ran the route stage and the finish with the scripts of commit 7e57d87 (8 threads). A later make, started by a comment of flow/config.mk newer than the build, ran the floorplan and placement again before it was stopped, and gave databases byte for byte those of r13 (the same checksums of 2_floorplan.odb, 3_place.odb and 3_5_place_dp.def); the tree and later stages were not run again. The first routed pass found 78 ends below the margin (27 on r13) and mended them with 56 hold buffers and 17 resized cells (22 and 7 on r13); the second pass, after the SRAM taps were set again, found 1 end and added 1 buffer (none on r13). The port register window moved the same register as on r13 and flagged the same one. The router left no violation.
+
+=================================== ========== ========== ==========
+Figure                              r13        r14        Limit
+=================================== ========== ========== ==========
+sign-off hold, mode shift, FF       +0.9 ps    +5.9 ps    0
+sign-off hold, mode func, FF        +5.5 ps    +5.9 ps    0
+sign-off hold, mode shift, SS       +5.3 ps    +24.2 ps   0
+sign-off hold, mode shift, TT       +3.0 ps    +17.5 ps   0
+ends below 6 ps of hold, shift FF   38         1
+sign-off setup, mode func, SS       +2.9 ps    +2.9 ps    0
+routed gate, clk_core setup / hold  +4.8/+3.5  +4.8/+9.0
+cells                               158,327    158,362
+hold buffers (share of cell area)   4.41%      4.42%      under 7%
+SLVT share of cells                 7.52%      7.52%      28%
+routed utilization                  66.52%     66.52%
+insertion clk_core, SS              369.1 ps   369.1 ps   380 ps
+skew clk_core, SS                   55.7 ps    55.7 ps    60 ps
+=================================== ========== ========== ==========
+
+The sign-off figures of r14 are from the command's slack group alone (``signoff run signoff/sbs.toml -D build=build/flow -j 3 --only slack``, 697 s), run on the r14 build beside the release run of release 1.0; those of r13 are from its whole run. The worst hold end of r14 in the command is raddr_in[5] of g_link[3]'s low reorder SRAM, at +5.9 ps at FF in both modes, whose clock tap the second pass had moved later with a new buffer. The flow's own timing of the final layout reads +9.0 ps at the same pin (the routed gate and the flat timing of the hand-off views), so the two analyses differ by about 3 ps there, more than the 0.4 ps that they differed by at r13's worst end; the difference was not traced. The own checks of make signoff-checks, the scan shift and reset simulations, the offset table (Scheduled clock offsets, the same figures as on r13) and the hand-off views (runs/handoff.rst) pass on r14.

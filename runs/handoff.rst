@@ -1,5 +1,5 @@
-Hand-off views of r12
-=====================
+Hand-off views of r12, r13 and r14
+==================================
 
 The hand-off views of the SBS switch were written from routed layout r12 (flow of commit a40b43e, 158,327 cells, 24 SRAMs, die 181.44 x 362.88 um) by ``make handoff`` at commit 57f6d85, and each view was read back once by ``make handoff-readback`` at commit 57f9369, as a parent's team would read it. The layout's build folder was only read. The views were written into a folder of their own, given as ``HANDOFF``.
 
@@ -119,3 +119,8 @@ Views of r13
 ------------
 
 Layout r13 (runs/clock_route.rst, "Port registers within the port skew's window") differs from r12 by one register moved to another clock leaf and its two leaf nets routed again. Its views were written and read back by the same three targets, with the hand-off rules of commit 16f1008 (unchanged since 57f9369), 4 threads a session, at low priority beside the whole sign-off run on r13. The extraction took the layout clean at SS, TT and FF, and the read-back gave 41 PASS lines and no FAIL. Every figure of the tables above came out the same on r13: the sizes of the views, the pins, arc sets and timed ends of the models, the instance count of the netlist, the GDS's top cell and outline, and the worst slack of every mode, corner and clock of the flat timing (setup +0.6 ps on clk_core at SS, hold +9.0 ps on clk_core at FF and +0.7 ps in mode shift at FF). The bad cases failed as above, each with its view named. The sign-off command was not run on the views.
+
+Views of r14
+------------
+
+Layout r14 (runs/clock_route.rst, "Routed hold margin") is r13 with the routed hold repair's margin raised from 0.5 to 7 ps: 35 more cells, 158,362 in all. Its views were written by ``make handoff`` and read back by ``make handoff-readback`` and ``make handoff-readback-cases`` with the hand-off rules of commit 7e57d87 (unchanged since 57f9369), 4 threads a session, beside the release run of release 1.0. The extraction took the layout clean at SS, TT and FF, and the read-back gave 41 PASS lines and no FAIL. The netlist has 158,386 instances (158,362 cells and the 24 SRAMs); the sizes of the abstract, the pins, arc sets and timed ends of the models, and the GDS's top cell and outline are those of r13. The flat timing of the views gives setup +0.6 ps on clk_core at SS as on r13, hold +9.0 ps on clk_core at FF (raddr_in[5] of g_link[3]'s low reorder SRAM) and +6.7 ps in mode shift at FF, where r13 gave +0.7 ps. The bad cases failed as above, each with its view named. The sign-off command was not run on the views.
