@@ -282,3 +282,26 @@ passed       pass       lock, size, placement, structure, design, grid, crossing
 ============ ========== ===================================================================================
 
 Not signed off: SIGNOFF OPEN, with mutants the only open item, as signoff/pending lists it. This is the first whole run of the design that reaches a verdict other than FAIL. Against r12 the port skew of clk_core fell from 35.3 to 20.4 ps at SS, setup at SS from +3.1 to +2.9 ps, and every other figure stayed. The own checks of make signoff passed on r13 with r12's figures: insertion 369.1 ps (func) and 371.6 ps (shift) at SS, skew 55.7 ps, clk_reg 16.6 ps late in mode func and 32.2 ps early in mode shift at FF, clk_link within 14.3 ps, every offset within 12.5 ps of plan, hold buffers 4.41%, SLVT 7.52%, utilization 61.96% at the start and 66.52% routed; the scan shift and reset simulations passed. The runs/signoff.csv of this run is committed as the command wrote it.
+
+Eighth run, release 1.0, --release: SIGNOFF FAIL on mutants
+-----------------------------------------------------------
+
+Release 1.0 is layout r13 with the flow of commit 16f1008. Its record, runs/signoff.csv as the seventh run wrote it, was committed after that commit, so the release run was made on a clean clone of commit af61aaf, which holds the same flow, constraints, RTL and configuration as 16f1008 and adds the record and documents. A first release run on a clean clone of 16f1008 was stopped after 13 minutes, before any verdict: at that commit runs/signoff.csv is still r11's record, which lacks the four audit figures whose absence failed the record group of the run on r12. The build folder was a copy of the seventh run's, with the tracked files dated before it, so no stage was run again. ``make signoff SIGNOFF_FLAGS=--release`` ran ``signoff run signoff/sbs.toml -D build=build/flow -j 4 --release --out build/flow/signoff``, which reached its verdict in 7,740 s, and then the own checks and the scan and reset simulations, which passed with the figures of the seventh run. The run shared the machine with the route, checks, hand-off views and CI run of layout r14 and, in its second hour, with the whole run on r14, so its audit was slower than the seventh run's.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 4617 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); [open: 25 of 30
+            general mutants caught (83%, bar 85%); ...]
+    PASS  exceptions   3 of 3 items passed, 7736 s
+    PASS  clocks       16 of 16 items passed, 7737 s
+    PASS  constrained  19 of 19 items passed, 7738 s
+    PASS  sdc          25 of 25 items passed, 7740 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL sbs (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+The release bars fail on the one open row of signoff/pending, the mutant score of the general draw (25 of 30 against 26, Mutants); a release takes an open row as a failure, where the seventh run gave SIGNOFF OPEN on the same row. Every other group passed, and the record group found all 19 of its figures within 2% of the seventh run's record. The figures are the seventh run's: setup +2.9 ps (func, SS), hold +5.5 ps (func, FF) and +0.9 ps (shift, FF), 275.2 mW at TT, 2.48% of static drop on VSS, port skew of clk_core 20.4 ps at SS against 33.9 (40.0 ps on clk_shift against 250), 224,953 timed endpoints. The same eight mutants survive (five general, three control). Release 1.0 is therefore not signed off.
