@@ -1,7 +1,7 @@
 Integration of the SBS switch
 =============================
 
-The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout of release 1.0 is run r13, the flow of commit 16f1008 on the RTL of commit 61b987f, with 158,327 cells after routing. It is run r12 (flow of commit a40b43e) with one port register of clk_core, g_vault[6].u_staging.credit_return, moved to an earlier clock leaf and its two leaf nets routed again, so the pins, grid, trees, offsets and every own-check figure that name r12 below hold for r13 too. The power, drop and sign-off timing figures come from the whole sign-off run on r13 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN). The block is not signed off: that run's verdict is SIGNOFF OPEN, with the mutant score below its bar the only open item.
+The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout of release 1.1 is run r14, the flow of commit 7e57d87 on the RTL of commit 61b987f, with 158,362 cells after routing. It is run r13 (release 1.0, flow of commit 16f1008) with the routed hold repair's margin raised from 0.5 to 7 ps, which added 35 cells; r13 is run r12 (flow of commit a40b43e) with one port register of clk_core, g_vault[6].u_staging.credit_return, moved to an earlier clock leaf. The pins, grid, trees, offsets and every own-check figure that name r12 below therefore hold for r13 and r14 too, except the cell and hold-buffer counts. The power, drop and sign-off timing figures come from the whole sign-off run on r14 (Sign-off, Ninth run, r14, release 1.1). The block is not signed off: that run, made with the release bars, gives SIGNOFF FAIL, with the mutant score below its bar the only item that fails.
 
 The settings quoted below (flow/config.mk, flow/pins.tcl, flow/pdn.tcl and the constraints) are those of commit a40b43e, which run r12 used. The pins, the power grid and the constraints are the same in layout r11.
 
@@ -28,6 +28,9 @@ The outline is frozen with the RTL of commit 61b987f (setting FROZEN_CORE_WIDTH)
    * - cells after routing
      - 158,327 (26,723.4 um2), of which 16,384 hold buffers and 3,388 clock tree cells
      - routed clock report of run r12, a40b43e
+   * - cells after routing, release 1.1
+     - 158,362 (26,725.6 um2), of which 16,419 hold buffers
+     - own check of run r14, 7e57d87
    * - SRAM macros
      - 8 fakeram_256x128 (flit), 8 fakeram7_256x32 (pointer), 8 fakeregfile_128x64 (reorder)
      - routed gate of run r12, a40b43e
@@ -131,7 +134,7 @@ The fifth VSS column would fall at x = 183.58 um, outside the die, so the analys
 Static drop
 ~~~~~~~~~~~
 
-The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switch, Floorplan). The sign-off run on r13 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN) measured the figures below, as the run on r12 did, which leave 0.92% of the budget on VDD and 0.52% on VSS for the drop ahead of the feed points.
+The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switch, Floorplan). The sign-off run on r14 (Sign-off, Ninth run, r14, release 1.1) measured the figures below, as the runs on r12 and r13 did, which leave 0.92% of the budget on VDD and 0.52% on VSS for the drop ahead of the feed points.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +146,11 @@ The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switc
    * - VDD
      - 14.6 mV, 2.08%
      - 69%
-     - sign-off run on r13, 16f1008
+     - sign-off run on r14, 7e57d87
    * - VSS
      - 17.4 mV, 2.48%
      - 83%
-     - sign-off run on r13, 16f1008
+     - sign-off run on r14, 7e57d87
 
 Run r11b read 14.2 mV (2.03%) and 17.4 mV (2.48%) on layout r11, which has the same grid, pins and feed points. No dynamic drop was analysed.
 
@@ -171,6 +174,9 @@ The sign-off command takes its power from its own activity run of the bench, wit
    * - power of the block, TT, mode func
      - 275.2 mW; by the command's groups 180.8 mW macros, 43.3 mW registers, 33.5 mW logic, 17.7 mW clock network; leakage 3.4 mW
      - sign-off run on r13, 16f1008 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN); the run on r12 gave the same
+   * - power of the block, TT, mode func, release 1.1
+     - 275.2 mW, as on r13
+     - sign-off run on r14, 7e57d87 (Sign-off, Ninth run, r14, release 1.1)
 
 The plan had assumed 86 mW, the macros and about 40 mW of logic. The power session of the sign-off command reads the TT Liberty and the TT extraction. No figure splits the power by clock domain or gives it in mode shift.
 
@@ -422,7 +428,7 @@ Mode func:
      - 10 fF
      - 4,700 ps
 
-The link layer abuts the west edge, so its output load is lighter. The block's input and output registers stand at the link and vault pins, and the vault ports reach their registers through at most a buffer. The vault budget leaves the block no spare time. The worst setup slack of the sign-off run on r13 is +2.9 ps, on vault3_rsp_data[57] into a crossbar slot (func, SS), and the routed clock report of run r12 reads +0.6 ps on clk_core at SS. The parent must therefore keep within 340 ps outside.
+The link layer abuts the west edge, so its output load is lighter. The block's input and output registers stand at the link and vault pins, and the vault ports reach their registers through at most a buffer. The vault budget leaves the block no spare time. The worst setup slack of the sign-off runs on r13 and r14 is +2.9 ps, on vault3_rsp_data[57] into a crossbar slot (func, SS), and the routed clock report of run r12 reads +0.6 ps on clk_core at SS. The parent must therefore keep within 340 ps outside.
 
 The other ports of mode func:
 
@@ -479,7 +485,7 @@ Mode shift:
 
 The tester strobes at 40% of the shift period. In this mode test_mode is held at 1, clk_core, clk_link and clk_reg are held at 0, and scan_en is free, so that shift and capture are both timed.
 
-Hold inside the block is met with little margin. The sign-off runs on r12 and r13 give a worst hold slack of +5.5 ps in mode func at FF (vault3_rsp_data[76] into a crossbar slot) and +0.9 ps in mode shift at FF (an ingress FIFO word into its skid register, clocked by clk_shift), since the routed hold repair aims at 0.5 ps. A parent that times the block flat, with its own extraction and clock arrival at the pins, can read hold inside the block a few picoseconds worse than the block alone, so it must time hold at FF in both modes on the flat netlist and repair there.
+Hold inside the block keeps about 6 ps for the parent. The routed hold repair of release 1.1 mends every end below 7 ps in the layout tool's timing, and the sign-off run on r14 gives a worst hold slack of +5.9 ps at FF in both modes, at raddr_in[5] of g_link[3]'s low reorder SRAM, where the flow's own timing reads +9.0 ps. Release 1.0 (r13), repaired to 0.5 ps, gave +5.5 ps in mode func and +0.9 ps in mode shift at FF. A parent that times the block flat, with its own extraction and clock arrival at the pins, can read hold inside the block a few picoseconds worse than the block alone, so it must still time hold at FF in both modes on the flat netlist and repair any miss there.
 
 Resets
 ------
@@ -570,7 +576,7 @@ The chain list of run r12 (flow of commit a40b43e, with the placement and chains
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layouts r12 and r13 were written and each read back with ``make handoff-readback``, with the same figures (runs, Hand-off views of r12, Views of r13). The sign-off command has not judged them.
+``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layouts r12, r13 and r14 were written and each read back with ``make handoff-readback``, with the same figures apart from the cell count and hold in mode shift (runs, Hand-off views of r12, r13 and r14). The sign-off command has not judged them.
 
 .. list-table::
    :header-rows: 1

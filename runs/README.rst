@@ -30,6 +30,8 @@ handoff r12        views written and read back    57f9369     +0.6 (SS)    n/a  
 handoff r13        views written and read back    16f1008     +0.6 (SS)    n/a        see record n/a        n/a    n/a
 clock_route r14    GDS, routed hold margin 7 ps   7e57d87     +4.8 (gate)  n/a        +9.0 gate  3 edges    0      26,726
 handoff r14        views written and read back    7e57d87     +0.6 (SS)    n/a        see record n/a        n/a    n/a
+signoff rel 1.0    --release run, FAIL (mutants)  af61aaf     +2.9 (SS)    n/a        +0.9 (FF)  n/a        pass   26,723
+signoff r14        --release run, FAIL (mutants)  fcd15d4     +2.9 (SS)    n/a        +5.9 (FF)  n/a        pass   26,726
 ================== ============================== =========== ============ ========== ========== ========== ====== ============
 
 Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Review cases R17 to R20 (review_cases.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst), Hand-off views of r12, r13 and r14 (handoff.rst).

@@ -305,3 +305,48 @@ Release 1.0 is layout r13 with the flow of commit 16f1008. Its record, runs/sign
     levels, faults
 
 The release bars fail on the one open row of signoff/pending, the mutant score of the general draw (25 of 30 against 26, Mutants); a release takes an open row as a failure, where the seventh run gave SIGNOFF OPEN on the same row. Every other group passed, and the record group found all 19 of its figures within 2% of the seventh run's record. The figures are the seventh run's: setup +2.9 ps (func, SS), hold +5.5 ps (func, FF) and +0.9 ps (shift, FF), 275.2 mW at TT, 2.48% of static drop on VSS, port skew of clk_core 20.4 ps at SS against 33.9 (40.0 ps on clk_shift against 250), 224,953 timed endpoints. The same eight mutants survive (five general, three control). Release 1.0 is therefore not signed off.
+
+Ninth run, r14, release 1.1: SIGNOFF FAIL on mutants
+----------------------------------------------------
+
+Layout r14 (runs/clock_route.rst, "Routed hold margin"), configuration of commit fcd15d4, which holds the flow of commit 7e57d87. The checkout was a clean clone of fcd15d4. Its build folder was a copy of the r14 build, which the same scripts had made in another checkout, and the tracked files were dated before it, so ``make -n signoff`` showed no stage of the flow; the CI run on a clean clone of the same commit rebuilt the block from scratch and gave the same final netlist. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3`` ran ``signoff run signoff/sbs.toml -D build=build/flow -j 3 --release --out build/flow/signoff``, which reached its verdict line in 14,795 s, and then the own checks and the scan and reset simulations. Three jobs at a time, against four in the other whole runs, kept the run within the memory that the release run of release 1.0 left beside it for its first 73 minutes. In this run the command ran the two audits one after the other (mode func from about 38 minutes into the run, mode shift from about 146 minutes), where the runs with four jobs ran them side by side, so it took about twice as long as the seventh run.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 4540 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); [open: 25 of 30
+            general mutants caught (83%, bar 85%); ...]
+    PASS  exceptions   3 of 3 items passed, 14791 s
+    PASS  clocks       16 of 16 items passed, 14793 s
+    PASS  constrained  19 of 19 items passed, 14793 s
+    PASS  sdc          25 of 25 items passed, 14795 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL sbs (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+clocks       pass       16 of 16. Port skew of clk_core 20.4 ps at SS, 17.9 ps at TT and 18.8 ps at FF against
+                        33.9, clk_link 5.7 ps, clk_shift 40.0 ps against 250, clock slew 30.1 ps, as on r13
+slack        pass       36 of 36; worst setup +2.9 ps (func, SS, vault3_rsp_data[57] into a crossbar slot);
+                        worst hold +5.9 ps at FF in both modes (raddr_in[5] of g_link[3]'s low reorder SRAM),
+                        +17.5 ps at TT and +24.2 ps at SS in mode shift
+sdc,         pass       25, 19 and 3 items; 224,953 timed endpoints, 17 exceptions over 4,190 endpoints
+constrained,
+exceptions
+ir           pass       2 of 2, 14.6 mV on VDD (2.08%) and 17.4 mV on VSS (2.48%)
+power        pass       5 of 5, 275.2 mW at TT
+drc          pass       3 of 3, 141 of the die's 703 windows; 135,267 markers of 14 rules that stock blocks
+                        break too, not judged
+mutants      fail       25 of 30 general, 17 of 20 control, as signoff/pending lists; open rows fail a release
+goals        pass       6 of 6, 2.712 and 2.709 flits per cycle, latency 9 and 8 cycles
+record       pass       19 of 19 figures within 2% of the seventh run's record (runs/signoff.csv)
+passed       pass       lock, size, placement, structure, design, grid, crossings, equiv, lvs, rtl, coverage,
+                        electrical, parasitics, corners, bench (18 of 18), macros, gatesim (24 of 24), routing
+============ ========== ===================================================================================
+
+Not signed off: SIGNOFF FAIL under the release bars, with mutants, the one open row of signoff/pending, the only failure. Against release 1.0 (r13), hold at FF rose from +0.9 ps in mode shift and +5.5 ps in mode func to +5.9 ps in both, hold in mode shift at TT and SS from +3.0 and +5.3 ps to +17.5 and +24.2 ps, and the cell area from 26,723.4 to 26,725.6 um2 (158,362 cells); setup, power, drop, port skew and the audit's counts stayed. The own checks of make signoff passed on r14 with the figures of runs/clock_route.rst, "Routed hold margin": insertion 369.1 ps (func) and 371.6 ps (shift) at SS, skew 55.7 ps, clk_reg 16.6 ps late in mode func and 32.2 ps early in mode shift at FF, every offset within 12.5 ps of plan, hold buffers 4.42%, SLVT 7.52%, utilization 61.96% at the start and 66.52% routed; the scan shift and reset simulations passed. The run was made without --record, so runs/signoff.csv stays the seventh run's record.
