@@ -146,11 +146,11 @@ The limit of static drop is 3% on VDD and on VSS (Specification of the SBS switc
    * - VDD
      - 14.6 mV, 2.08%
      - 69%
-     - sign-off run on r14, 7e57d87
+     - sign-off run on r14, fcd15d4
    * - VSS
      - 17.4 mV, 2.48%
      - 83%
-     - sign-off run on r14, 7e57d87
+     - sign-off run on r14, fcd15d4
 
 Run r11b read 14.2 mV (2.03%) and 17.4 mV (2.48%) on layout r11, which has the same grid, pins and feed points. No dynamic drop was analysed.
 
@@ -176,7 +176,7 @@ The sign-off command takes its power from its own activity run of the bench, wit
      - sign-off run on r13, 16f1008 (Sign-off, Seventh run, r13, whole: SIGNOFF OPEN); the run on r12 gave the same
    * - power of the block, TT, mode func, release 1.1
      - 275.2 mW, as on r13
-     - sign-off run on r14, 7e57d87 (Sign-off, Ninth run, r14, release 1.1)
+     - sign-off run on r14, fcd15d4 (Sign-off, Ninth run, r14, release 1.1)
 
 The plan had assumed 86 mW, the macros and about 40 mW of logic. The power session of the sign-off command reads the TT Liberty and the TT extraction. No figure splits the power by clock domain or gives it in mode shift.
 
