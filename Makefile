@@ -31,14 +31,16 @@ ci-steps: flow bench sim gate-placed gate-cases early route final gate-routed eq
 
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place
-$(FLOW_REPORTS)/placed_checks.txt: $(ORFS_RESULTS)/3_place.odb flow/stage_checks.tcl
+$(FLOW_REPORTS)/placed_checks.txt: $(ORFS_RESULTS)/3_place.odb $(call stamp,$(STAMPS)/placed_checks.sha256,\
+		$(LAYOUT_INPUTS) flow/stage_checks.tcl,$(LAYOUT_VALUES) GATE_STAGE)
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl CHECK_STAGE=$(GATE_STAGE) \
 		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=placed_checks \
 		> $(FLOW_REPORTS)/placed_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/placed_checks.log; exit 1; }
 
 # the same on the routed layout with extracted parasitics at both corners, with hold, wires and router violations
-$(FLOW_REPORTS)/routed_checks.txt: $(ORFS_RESULTS)/6_final.def flow/stage_checks.tcl
+$(FLOW_REPORTS)/routed_checks.txt: $(ORFS_RESULTS)/6_final.def $(call stamp,$(STAMPS)/routed_checks.sha256,\
+		$(LAYOUT_INPUTS) flow/stage_checks.tcl,$(LAYOUT_VALUES))
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) BOTH_CORNERS=1 run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl CHECK_STAGE=6_final \
 		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=routed_checks \

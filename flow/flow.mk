@@ -5,6 +5,13 @@ RTL_FILES ?= rtl/sbs_pkg.sv $(filter-out rtl/sbs_pkg.sv,$(sort $(wildcard rtl/*.
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sbs_synth.v
 
+# content stamps
+# $(1) is the stamp, $(2) the source files and $(3) the names of the variables that change the commands. The
+# stamps are brought up to date while make reads the rules, so that make -n plans what a run would do.
+STAMPS = $(FLOW_BUILD)/stamps
+stamp = $(or $(shell python3 flow/stamp.py $(1) $(2) \
+	$(foreach name,$(3),--value '$(name)=$(subst ','\'',$($(name)))')),$(error no stamp $(1)))
+
 include tools/tools.mk
 
 .PHONY: synth floorplan place placed-timing layout-picture check-floorplan check-floorplan-cases flow
@@ -19,7 +26,9 @@ placed-timing: $(FLOW_REPORTS)/placed_timing.txt
 
 layout-picture: $(FLOW_BUILD)/sbs_placed.png
 
-$(FLOW_BUILD)/sbs_placed.png: $(ORFS_RESULTS)/3_place.odb flow/picture.tcl
+PICTURE_STAMP := $(call stamp,$(STAMPS)/picture.sha256,flow/picture.tcl,FLOW_HOME)
+
+$(FLOW_BUILD)/sbs_placed.png: $(ORFS_RESULTS)/3_place.odb $(PICTURE_STAMP)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ORFS_RESULTS)/3_5_place_dp.def IMAGE_FILE=$(FLOW_BUILD)/sbs_placed_full.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
@@ -68,8 +77,15 @@ final: $(ORFS_RESULTS)/6_final.def
 
 routed-picture: $(FLOW_BUILD)/sbs_routed.png
 
-$(FLOW_BUILD)/sbs_routed.png: $(ORFS_RESULTS)/6_final.def flow/picture.tcl
+$(FLOW_BUILD)/sbs_routed.png: $(ORFS_RESULTS)/6_final.def $(PICTURE_STAMP)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ORFS_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/sbs_routed_full.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	convert $(FLOW_BUILD)/sbs_routed_full.png -resize 400x -colors 48 PNG8:$@
+
+# A build folder from before the stamps, copied with its dates, takes the sources of this checkout as its own.
+# Nothing is checked, so it must have been built from these sources.
+.PHONY: adopt-build
+
+adopt-build:
+	touch -c -d @0 $(STAMPS)/*.sha256 $(GATE_SIM_DIR)/stamps/*.sha256

@@ -54,14 +54,16 @@ model-tools:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	@command -v rumur >/dev/null || { echo "rumur is not installed" >&2; exit 1; }
 
-$(MODEL_BUILD)/messages_one_link.m: $(MODEL_DIR)/sbs_messages.m | $(MODEL_BUILD)
-	cp $< $@
+$(MODEL_BUILD)/messages_one_link.m: $(call stamp,$(MODEL_BUILD)/stamps/messages_one_link.sha256,\
+		$(MODEL_DIR)/sbs_messages.m) | $(MODEL_BUILD)
+	cp $(MODEL_DIR)/sbs_messages.m $@
 
-$(MODEL_BUILD)/messages_two_links.m: $(MODEL_DIR)/sbs_messages.m | $(MODEL_BUILD)
-	@$(call set_constants,$<,$@,$(MESSAGES_TWO_LINKS))
+$(MODEL_BUILD)/messages_two_links.m: $(call stamp,$(MODEL_BUILD)/stamps/messages_two_links.sha256,\
+		$(MODEL_DIR)/sbs_messages.m,MESSAGES_TWO_LINKS) | $(MODEL_BUILD)
+	@$(call set_constants,$(MODEL_DIR)/sbs_messages.m,$@,$(MESSAGES_TWO_LINKS))
 
-$(MODEL_BUILD)/buffer.m: $(MODEL_DIR)/sbs_buffer.m | $(MODEL_BUILD)
-	cp $< $@
+$(MODEL_BUILD)/buffer.m: $(call stamp,$(MODEL_BUILD)/stamps/buffer.sha256,$(MODEL_DIR)/sbs_buffer.m) | $(MODEL_BUILD)
+	cp $(MODEL_DIR)/sbs_buffer.m $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	rumur $(RUMUR_FLAGS) --deadlock-detection $(DEADLOCK_$*) --output $@ $<
