@@ -36,7 +36,7 @@ $(EQCHECK_INPUTS)/net.v: $(EQCHECK_DIR)/placed.v
 	sed -E -e '/^ +scan_out,$$/d' -e 's/^ output (\[[0-9]+:0\] )?scan_out;$$/ wire \1scan_out;/' $< > $@
 	test $$(diff $< $@ | grep -c '^[<>]') -eq 3 || { echo "scan_out was not taken off $<"; rm $@; exit 1; }
 
-$(EQCHECK_INPUTS)/ref.v: design.json $(EQCHECK_RTL)
+$(EQCHECK_INPUTS)/ref.v: $(call stamp,$(EQCHECK_DIR)/stamps/ref.sha256,design.json $(EQCHECK_RTL),GATESYN EQCHECK_LIBS)
 	test -n "$(EQCHECK_RTL)"
 	mkdir -p $(EQCHECK_INPUTS)
 	$(GATESYN) ref --top sbs $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out --threads $(EQCHECK_THREADS) \
@@ -53,7 +53,10 @@ EQCHECK_JOB = python3 tools/eqcheck_job.py --design design.json --reference in/r
 	$(addprefix --constant ,$(EQCHECK_CONSTANTS)) --hints in/stages --threads $(EQCHECK_THREADS) \
 	--wall $(EQCHECK_WALL_S) --memory-gb $(EQCHECK_MEMORY_GB)
 
-$(EQCHECK_DIR)/job.yaml: tools/eqcheck_job.py tools/equivalence.mk design.json
+EQCHECK_JOB_STAMP := $(call stamp,$(EQCHECK_DIR)/stamps/job.sha256,tools/eqcheck_job.py tools/equivalence.mk design.json,\
+	EQCHECK_JOB)
+
+$(EQCHECK_DIR)/job.yaml: $(EQCHECK_JOB_STAMP)
 	$(EQCHECK_JOB) --netlist in/net.v --log eqcheck.log --report report.json > $@
 
 # Only exit 0 is a pass. A time-out or a search without an answer ends in 2.
@@ -69,11 +72,11 @@ equivalence: $(EQCHECK_INPUTS)/net.v $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/s
 	test $$status -eq 0 && grep -q "Verdict: EQUIVALENT" $(EQCHECK_DIR)/summary.txt
 
 # one gate of the placed netlist changed, which the check must find
-$(EQCHECK_INPUTS)/net_bad.v: $(EQCHECK_INPUTS)/net.v tools/eqcheck_bad.py
+$(EQCHECK_INPUTS)/net_bad.v: $(EQCHECK_INPUTS)/net.v $(call stamp,$(EQCHECK_DIR)/stamps/net_bad.sha256,tools/eqcheck_bad.py)
 	python3 tools/eqcheck_bad.py $< $@ > $(EQCHECK_DIR)/bad_change.txt
 	cat $(EQCHECK_DIR)/bad_change.txt
 
-$(EQCHECK_DIR)/job_bad.yaml: tools/eqcheck_job.py tools/equivalence.mk design.json
+$(EQCHECK_DIR)/job_bad.yaml: $(EQCHECK_JOB_STAMP)
 	$(EQCHECK_JOB) --netlist in/net_bad.v --log eqcheck_bad.log --report report_bad.json > $@
 
 equivalence-bad: $(EQCHECK_INPUTS)/net_bad.v $(EQCHECK_INPUTS)/ref.v $(EQCHECK_INPUTS)/stages $(EQCHECK_DIR)/job_bad.yaml

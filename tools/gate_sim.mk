@@ -17,7 +17,8 @@ POPPY_RUN = $(POPPY) sim --timescale 1ns/1ps --threads $(GATE_SIM_THREADS) --bui
 GATE_SIM_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 GATE_SIM_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(GATE_SIM_NLDM)/asap7sc7p5t_*_$(vt)_TT_*.lib*))
 
-$(GATE_SIM_DIR)/cells.v: $(GATE_SIM_NETLIST) checks/sim/liberty_cells.py
+$(GATE_SIM_DIR)/cells.v: $(GATE_SIM_NETLIST) $(call stamp,$(GATE_SIM_DIR)/stamps/cells.sha256,checks/sim/liberty_cells.py,\
+		GATE_SIM_LIBERTY GATE_SIM_MACROS)
 	mkdir -p $(@D)
 	python3 checks/sim/liberty_cells.py --netlist $< --liberty $(GATE_SIM_LIBERTY) --macros $(GATE_SIM_MACROS) \
 		--output $@

@@ -12,7 +12,7 @@ SIM_CHECKS := tb/sbs_next_tail_check.sv tb/sbs_drain_check.sv
 
 SIM_LIST = python3 -c "import functools, json, sys; print('\\n'.join(functools.reduce(lambda value, key: value[key], sys.argv[1:], json.load(open('design.json')))))"
 
-$(SIM_FILES): design.json $(SIM_CHECKS)
+$(SIM_FILES): $(call stamp,$(SIM_DIR)/stamps/files.sha256,design.json $(SIM_CHECKS),SIM_MODELS)
 	mkdir -p $(SIM_DIR)
 	$(SIM_LIST) files > $@
 	printf '%s\n' $(SIM_MODELS) >> $@
