@@ -1,7 +1,7 @@
-EQCHECK_DIR = build/eqcheck
+EQCHECK_DIR ?= build/eqcheck
 EQCHECK_DB ?= $(ORFS_RESULTS)/3_place.odb
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
-EQCHECK_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQCHECK_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 1800
 EQCHECK_MEMORY_GB ?= 16
@@ -36,7 +36,7 @@ $(EQCHECK_INPUTS)/net.v: $(EQCHECK_DIR)/placed.v
 	sed -E -e '/^ +scan_out,$$/d' -e 's/^ output (\[[0-9]+:0\] )?scan_out;$$/ wire \1scan_out;/' $< > $@
 	test $$(diff $< $@ | grep -c '^[<>]') -eq 3 || { echo "scan_out was not taken off $<"; rm $@; exit 1; }
 
-$(EQCHECK_INPUTS)/ref.v: $(call stamp,$(EQCHECK_DIR)/stamps/ref.sha256,design.json $(EQCHECK_RTL),GATESYN EQCHECK_LIBS)
+$(EQCHECK_INPUTS)/ref.v: $(call stamp,$(EQCHECK_DIR)/stamps/ref.sha256,$(DESIGN_JSON) $(EQCHECK_RTL),GATESYN EQCHECK_LIBS)
 	test -n "$(EQCHECK_RTL)"
 	mkdir -p $(EQCHECK_INPUTS)
 	$(GATESYN) ref --top sbs $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out --threads $(EQCHECK_THREADS) \
@@ -49,11 +49,11 @@ $(EQCHECK_INPUTS)/stages: $(EQCHECK_DB)
 	mkdir -p $(EQCHECK_INPUTS)
 	cp -r $(EQCHECK_HINTS) $@
 
-EQCHECK_JOB = python3 tools/eqcheck_job.py --design design.json --reference in/ref.v $(addprefix --lib ,$(EQCHECK_LIBS)) \
+EQCHECK_JOB = python3 tools/eqcheck_job.py --design $(DESIGN_JSON) --reference in/ref.v $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	$(addprefix --constant ,$(EQCHECK_CONSTANTS)) --hints in/stages --threads $(EQCHECK_THREADS) \
 	--wall $(EQCHECK_WALL_S) --memory-gb $(EQCHECK_MEMORY_GB)
 
-EQCHECK_JOB_STAMP := $(call stamp,$(EQCHECK_DIR)/stamps/job.sha256,tools/eqcheck_job.py tools/equivalence.mk design.json,\
+EQCHECK_JOB_STAMP := $(call stamp,$(EQCHECK_DIR)/stamps/job.sha256,tools/eqcheck_job.py tools/equivalence.mk $(DESIGN_JSON),\
 	EQCHECK_JOB)
 
 $(EQCHECK_DIR)/job.yaml: $(EQCHECK_JOB_STAMP)

@@ -66,7 +66,7 @@ scan-sim-case: $(GATE_SIM_DIR)/cells.v $(GATE_SIM_CHAINS)
 # four-state reset
 # The RTL run checks every control output and scan_out. The netlist run lists the unknown scan outputs without
 # failing on them, because the interface gives them no value in function mode.
-RESET_XSIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RESET_XSIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 # $(1) is the log, $(2) the sources and $(3) the run's own options
 define reset_run

@@ -10,9 +10,9 @@ SIM_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv)
 # Checks bound into RTL modules stay out of design.json, because its bench also runs on flat netlists.
 SIM_CHECKS := tb/sbs_next_tail_check.sv tb/sbs_drain_check.sv
 
-SIM_LIST = python3 -c "import functools, json, sys; print('\\n'.join(functools.reduce(lambda value, key: value[key], sys.argv[1:], json.load(open('design.json')))))"
+SIM_LIST = python3 -c "import functools, json, sys; print('\\n'.join(functools.reduce(lambda value, key: value[key], sys.argv[1:], json.load(open('$(DESIGN_JSON)')))))"
 
-$(SIM_FILES): $(call stamp,$(SIM_DIR)/stamps/files.sha256,design.json $(SIM_CHECKS),SIM_MODELS)
+$(SIM_FILES): $(call stamp,$(SIM_DIR)/stamps/files.sha256,$(DESIGN_JSON) $(SIM_CHECKS),SIM_MODELS)
 	mkdir -p $(SIM_DIR)
 	$(SIM_LIST) files > $@
 	printf '%s\n' $(SIM_MODELS) >> $@
