@@ -1,20 +1,29 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/sbs.toml
+DESIGN_JSON ?= design.json
 
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include eco/eco.mk
 include checks/checks.mk
 include tools/sim.mk
 include tools/gate_sim.mk
 -include model/model.mk
 include tools/equivalence.mk
 
-.PHONY: bench early ci
+.PHONY: bench eco-bench eco-sim early ci
 
-# lock, design, bench, coverage and mutant checks of the sign-off command
+# lock, design, bench, coverage and mutant checks of the sign-off command, on the base and on the ECO
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6
+
+eco-bench: $(ECO_SRC)/patched
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(ECO_BUILD)/signoff_bench
+
+# the ECO's bench in the simulator, with the bound checks
+eco-sim: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_DESIGN) SIM_DIR=$(ECO_BUILD)/tb
 
 # constraints and taps on the placed layout, every mode and corner
 early: place
@@ -27,7 +36,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-steps
 
 .PHONY: ci-steps
-ci-steps: flow bench sim gate-placed gate-cases early route final gate-routed equivalence
+ci-steps: flow bench sim gate-placed gate-cases early route final gate-routed equivalence eco-bench eco-sim eco \
+	eco-gate-routed eco-equivalence
 
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place

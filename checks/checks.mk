@@ -69,7 +69,7 @@ $(CHECKS_REPORTS)/clocks_%.txt: check-reports-force
 judge = $(2) > $(CHECKS_REPORTS)/$(1).txt 2>&1; status=$$?; cat $(CHECKS_REPORTS)/$(1).txt; \
 	test $$status -eq 0 || { echo "the $(1) check fails"; failed=1; };
 
-.PHONY: signoff-checks signoff-checks-cases signoff handoff
+.PHONY: signoff-checks signoff-checks-cases signoff signoff-base handoff
 
 signoff-checks: $(CELL_REPORTS) $(CLOCK_REPORTS)
 	failed=0; \
@@ -108,10 +108,21 @@ signoff-checks-cases:
 		$(CHECK_CASES)/clocks_func_ss_report.txt),1,"clock-pin slew clk_core func ss")
 	@echo "every check fails on its bad case"
 
-# layout from the flow, then the sign-off command and the own checks
+# layout from the flow and the ECO, then the sign-off command on the ECO's configuration and the own checks on
+# the ECO layout
 # The sign-off command's verdict is taken from its exit status alone, and the own checks run either way. Its
 # status is kept in a file so that the command stands on a line of its own, which make -n only prints.
-signoff: $(ORFS_RESULTS)/6_final.def
+signoff: $(ECO_RESULTS)/6_final.def
+	rm -f $(ECO_BUILD)/signoff_status.txt
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		--out $(ECO_BUILD)/signoff; \
+		echo $$? > $(ECO_BUILD)/signoff_status.txt
+	$(MAKE) --no-print-directory -k eco-checks; checks=$$?; \
+	test "$$(cat $(ECO_BUILD)/signoff_status.txt)" = 0 || echo "the sign-off command fails"; \
+	test "$$(cat $(ECO_BUILD)/signoff_status.txt)" = 0 && test $$checks -eq 0
+
+# the same on release 1.1's layout and configuration
+signoff-base: $(ORFS_RESULTS)/6_final.def
 	rm -f $(FLOW_BUILD)/signoff_status.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 		--out $(FLOW_BUILD)/signoff; \
