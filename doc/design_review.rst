@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading concrete cases through it. Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=latency``). Findings R17 to R20 came from a second reading of the plan.
+The plan was reviewed before design work by reading concrete cases through it. Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=latency``). Findings R17 to R20 came from a second reading of the plan, and R21 to R25 from the reading of the functional change of release 1.2 (tails of cut responses).
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,28 @@ The plan was reviewed before design work by reading concrete cases through it. E
      - minor
      - The next tail also avoids the bank of the previous flit of the same packet.
      - Assertion ``sbs_next_tail_check``, bound into sbs_enqueue in all 12 RTL runs of the simulator (``make sim``), checks both exclusions at every allocation. With the exclusion removed, ``test=workload`` and ``test=backpressure`` reach the 0, 1, 2, 1 case itself and ``test=latency`` only shorter repeats. The ports alone cannot show it (run record Review cases).
+   * - R21
+     - A vault cuts a response and never sends its tail. If the cut tag were held back until its tail came, every later request of the link would wait, because tags are allocated in ring order.
+     - serious
+     - The tag is never held. The vault port drops the tail where it arrives, so a tail that never comes stops nothing.
+     - ``test=errors``, step R21, R23: 64 more requests on each link after the cut, with each cut tag reused twice (run record Review cases).
+   * - R22
+     - A link reset while a cut response's tail is still to come. If the reset cleared the port's drop state, the tail would be written as the response of a request that reuses the tag after the reset.
+     - serious
+     - Only a core reset clears the port's drop state. The crossbar is in clk_core and rst_link_n does not reach it.
+     - ``test=errors``, step R22: a link reset with two tails to come, 31 requests and a request on each cut tag, then the tails (run record Review cases).
+   * - R23
+     - The cutting vault abandons the tail and answers another request. A drop state that ended only at last would take that response as the tail.
+     - serious
+     - A flit of another tag ends dropping and is taken as usual.
+     - ``test=errors``, step R21, R23: each cutting vault's next response, of another tag, must arrive whole (run record Review cases).
+   * - R24
+     - A tail flit counted twice in RSP_UNEXPECTED, once where it is dropped and once as a flit whose tag is not outstanding, or not at all.
+     - minor
+     - The port only marks the flit. It crosses the crossbar, loses its valid at the wire register, and the link's reorder buffer counts it once, in the same register bit as a flit whose tag is not outstanding. The cut flit itself is delivered with error and last and is not counted.
+     - ``test=errors``, steps R25 and R22, which read RSP_UNEXPECTED against the number of tail flits sent (7 and 3) (run record Review cases).
+   * - R25
+     - A vault cuts a response and holds its tail while 31 further requests of the link are answered by other vaults, then sends it. Release 1.1 writes the tail as the response of the request that now holds the tag.
+     - serious
+     - The vault port drops the tail whenever it comes (Interface of the SBS switch, Errors).
+     - ``test=errors``, step R25, which fails on release 1.1's RTL and passes on release 1.2's (run record Review cases).

@@ -187,7 +187,7 @@ Address      Name                         Access  Reset         Fields
 0x0010+4i    TAG_LIMIT (link i, 0 to 3)   RW      0x0000_0020   [5:0] LIMIT, the most outstanding requests of link i
 0x0020       RX_PARITY_ERRORS             RW1C    0             [15:0] flits received with bad parity, all links
 0x0024       RX_LENGTH_ERRORS             RW1C    0             [15:0] packets ended at 4 flits without a last flag
-0x0028       RSP_UNEXPECTED               RW1C    0             [15:0] response flits dropped because their tag was not outstanding
+0x0028       RSP_UNEXPECTED               RW1C    0             [15:0] response flits dropped: tag not outstanding, or tail of a cut response
 0x002C       POINTER_PARITY_ERRORS        RW1C    0             [15:0] buffer pointer words read with bad parity
 ============ ============================ ======= ============= ==============================================================
 
@@ -218,11 +218,15 @@ rx flit while the ingress buffer is full         dropped, no credit returned for
 response flit whose tag is not outstanding       taken (ready stays high), dropped, counted in RSP_UNEXPECTED
 response flit for a tag whose response is done   as above
 response reaches 4 flits without last            the 4th flit ends it and is sent with error and last set and its data;
-                                                 later flits of that tag are dropped as not outstanding until the tag
-                                                 is allocated again; a vault controller must not send them, and one
-                                                 that does may have them taken as the next request's response
+                                                 the vault port then drops that vault's flits of the same tag up to and
+                                                 including the next flit with last, whenever they come (taken, ready as
+                                                 usual, each counted once in RSP_UNEXPECTED); dropping ends at a flit of
+                                                 another tag, which is taken as usual, and at a core reset, and goes on
+                                                 through a link reset
 pointer word with bad parity                     counted in POINTER_PARITY_ERRORS; the buffer goes on with the word as read
 ================================================ ==========================================================================
+
+Each vault port counts the flits of the response that it is receiving. A vault controller sends the flits of one response together, so the port's count is the response's length, and the port sees a response reach 4 flits without last when the link's reorder buffer cuts it. The tail of a cut response is therefore never taken as another request's response, however many requests of the link have been answered before it comes. The tag is not held back, because tags are allocated in request order and holding one would stop every later request of the link, so a tail that never comes stops nothing. A vault that abandons a tail and whose next response answers a new request with the same tag, on the same vault, has that response dropped as the tail, and the link then waits for it.
 
 Resets
 ------

@@ -110,6 +110,8 @@ Reorder buffer. Each link's buffer holds 32 tags of up to 4 flits in two 128x64 
 
 Tag pool. The pool bounds the outstanding requests of a link at min(TAG_LIMIT, 32). A response flit is taken as outstanding only if its tag lies between the head and the allocation pointer of the ring and its response is not done.
 
+Tails of cut responses (release 1.2). Each vault response port follows the response that it is receiving, so that the flits after a cut at the 4th flit are dropped however late they come (Interface of the SBS switch, Errors). The port's three slots are written in turn, so the flit that arrived before the current one lies in the slot before it. In cycle 1 the port compares the tag of the slot just written with that of the slot before, and registers the result with the flit's last flag and slot number. In cycle 2 it counts the flit into the response (a 2-bit beat count, cleared at last or at a change of tag), sets its dropping flag when a flit arrives as the 4th without last, and writes the flit's slot mark: a flit is a tail when the flag is set and its tag is that of the flit before. A tail with last, or a flit of another tag, clears the flag, and only a core reset clears it otherwise. The mark is in time, because a flit is granted at the end of cycle 2 at the earliest and selected in cycle 3. A marked flit crosses the crossbar as any other, so the grants and the port's slot bookkeeping are unchanged, and loses its valid at the wire register, where a dropped flag tells the link's reorder buffer to count it in RSP_UNEXPECTED. The marks and the flag are 11 flops per port, and the pins, the slot enables and the data mux see none of this logic.
+
 Link buffers and crossings
 --------------------------
 

@@ -101,7 +101,17 @@ class SbsModel:
         self.core_in_reset = False
         self.link_in_reset = False
         self.links = [Link() for _ in range(LINKS)]
+        self.reset_vault_ports()
         self.reset_registers()
+
+    # Each vault response port counts the flits of the response that it receives. When a response reaches
+    # 4 flits without last, the port drops that vault's later flits of the same tag up to and including the
+    # next flit with last, whenever they come (release 1.2). Dropping ends at a flit of another tag, which is
+    # taken as usual, and at a core reset; it goes on through a link reset.
+    def reset_vault_ports(self):
+        self.port_count = [0] * VAULTS
+        self.port_tag = [None] * VAULTS
+        self.dropping = [None] * VAULTS
 
     # registers
 
@@ -215,6 +225,29 @@ class SbsModel:
     def vault_response(self, vault, tag, data, last):
         if self.core_in_reset:
             raise ValueError("vault response while rst_core_n is low")
+        if not 0 <= vault < VAULTS:
+            raise ValueError(f"no vault {vault}")
+        tag &= 0x7F
+        if self.dropping[vault] is not None:
+            if tag == self.dropping[vault]:
+                # the tail of a cut response, whether or not the tag is outstanding again
+                self.count("rsp_unexpected")
+                if last:
+                    self.dropping[vault] = None
+                return
+            self.dropping[vault] = None
+        cut = False
+        if tag != self.port_tag[vault]:
+            self.port_count[vault] = 0
+        self.port_tag[vault] = tag
+        if last:
+            self.port_count[vault] = 0
+        else:
+            self.port_count[vault] += 1
+            if self.port_count[vault] == MAX_FLITS:
+                self.port_count[vault] = 0
+                self.dropping[vault] = tag
+                cut = True
         link = (tag >> 5) & 0x3
         state = self.links[link]
         slot = next((s for s in state.slots if s.tag == tag & 0x1F and not s.done), None)
@@ -222,7 +255,7 @@ class SbsModel:
             self.count("rsp_unexpected")
             return
         error = False
-        if not last and len(slot.flits) == MAX_FLITS - 1:
+        if cut:
             last = True
             error = True
         slot.flits.append(ResponseFlit(data, last, error))
@@ -254,6 +287,7 @@ class SbsModel:
 
     def core_reset_begin(self):
         self.core_in_reset = True
+        self.reset_vault_ports()
         for link, state in enumerate(self.links):
             if state.open_packet is not None:
                 state.dropping = True

@@ -11,8 +11,10 @@ from sbs_model import (
     ADDR_TAG_LIMIT,
     ADDR_VAULT_MAP,
     ID_VALUE,
+    MAX_FLITS,
     SIDE_LAST,
     SIDE_PARITY,
+    TAGS,
     SbsModel,
     header_flit,
     main,
@@ -181,6 +183,159 @@ class Responses(unittest.TestCase):
         self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 0xFFFF)
         model.reg_write(ADDR_RSP_UNEXPECTED, 0)
         self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 0)
+
+
+def send_to(model, link, vault, length=1):
+    """sends a packet of LINK to VAULT (reset map) and returns its vault request"""
+    send_packet(model, link, vault << 7, length)
+    return model.requests[-1]
+
+
+def cut(model, link, vault):
+    """a request of LINK that VAULT answers with 4 flits without last, so that the port cuts it"""
+    request = send_to(model, link, vault)
+    for index in range(MAX_FLITS):
+        model.vault_response(vault, request.tag, 0xC00 + index, False)
+    return request
+
+
+def answered(model, link):
+    """the link's response flits, split into responses at each last flag"""
+    responses, current = [], []
+    for flit in model.responses[link]:
+        current.append(flit)
+        if flit.last:
+            responses.append(current)
+            current = []
+    return responses
+
+
+class CutResponses(unittest.TestCase):
+    """release 1.2: the tail of a cut response is dropped at its vault port whenever it comes"""
+
+    def check_cut(self, flits):
+        self.assertEqual([f.data for f in flits], [0xC00, 0xC01, 0xC02, 0xC03])
+        self.assertEqual([(f.last, f.error) for f in flits], [(False, False)] * 3 + [(True, True)])
+
+    def further(self, model, link, count, vaults=range(8)):
+        """COUNT requests of LINK answered by VAULTS at once, each with 1 flit"""
+        sent = []
+        for index in range(count):
+            request = send_to(model, link, vaults[index % len(vaults)])
+            respond(model, request)
+            sent.append(request)
+        return sent
+
+    def test_tail_after_the_tag_comes_round_is_dropped(self):
+        # R25: the tail comes after 31 further requests, while a new request holds the tag at vault 13
+        for tail_lasts in ([False, True], [False, False], [True]):
+            with self.subTest(tail=tail_lasts):
+                model = SbsModel()
+                first = cut(model, 0, 9)
+                self.further(model, 0, TAGS - 1)
+                holder = send_to(model, 0, 13, 2)
+                self.assertEqual(holder.tag, first.tag)
+                for index, last in enumerate(tail_lasts):
+                    model.vault_response(9, first.tag, 0xE00 + index, last)
+                respond(model, holder, 3, vault=13)
+                responses = answered(model, 0)
+                self.assertEqual(len(responses), TAGS + 1)
+                self.check_cut(responses[0])
+                self.assertEqual([f.data for f in responses[-1]], [0xA00, 0xA01, 0xA02])
+                self.assertEqual([(f.last, f.error) for f in responses[-1]],
+                                 [(False, False), (False, False), (True, False)])
+                self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), len(tail_lasts))
+
+    def test_tail_with_last_ends_the_drop_on_its_vault(self):
+        # the new request that holds the tag is answered by the cutting vault itself, after the tail
+        model = SbsModel()
+        first = cut(model, 1, 9)
+        self.further(model, 1, TAGS - 1)
+        holder = send_to(model, 1, 9)
+        model.vault_response(9, first.tag, 0xE00, False)
+        model.vault_response(9, first.tag, 0xE01, True)
+        respond(model, holder, 2)
+        responses = answered(model, 1)
+        self.assertEqual([f.data for f in responses[-1]], [0xA00, 0xA01])
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 2)
+
+    def test_tail_right_behind_is_dropped_once_each(self):
+        model = SbsModel()
+        request = send_to(model, 2, 4)
+        for index in range(7):
+            model.vault_response(4, request.tag, 0xB0 + index, index == 6)
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 3)
+        self.assertEqual(len(model.responses[2]), 4)
+
+    def test_tail_never_sent_stops_nothing(self):
+        # R21, R23: the tag comes round twice on other vaults, then the cutting vault answers another tag
+        model = SbsModel()
+        first = cut(model, 0, 9)
+        later = self.further(model, 0, 2 * TAGS)
+        self.assertEqual(sum(r.tag == first.tag for r in later), 2)
+        following = send_to(model, 0, 9)
+        self.assertNotEqual(following.tag, first.tag)
+        respond(model, following, 2)
+        responses = answered(model, 0)
+        self.assertEqual(len(responses), 2 * TAGS + 2)
+        self.assertEqual([f.data for f in responses[-1]], [0xA00, 0xA01])
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 0)
+
+    def test_same_tag_number_of_another_link_ends_the_drop(self):
+        model = SbsModel()
+        first = cut(model, 2, 11)
+        other = send_to(model, 3, 11)
+        self.assertEqual(other.tag & 0x1F, first.tag & 0x1F)
+        respond(model, other)
+        self.assertEqual(len(model.responses[3]), 1)
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 0)
+
+    def test_abandoned_tail_then_same_tag_on_same_vault_is_dropped(self):
+        # the weakness that the interface states: the response is taken for the tail, and the link waits
+        model = SbsModel()
+        first = cut(model, 0, 9)
+        self.further(model, 0, TAGS - 1)
+        holder = send_to(model, 0, 9)
+        self.assertEqual(holder.tag, first.tag)
+        respond(model, holder, 2)
+        self.assertEqual(len(answered(model, 0)), TAGS)
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 2)
+        self.assertEqual(model.outstanding(0), 1)
+
+    def test_drop_goes_on_through_a_link_reset(self):
+        # R22: the tail comes after the link reset and after a new request holds the tag
+        model = SbsModel()
+        first = cut(model, 1, 10)
+        model.link_reset()
+        self.further(model, 1, TAGS - 1)
+        holder = send_to(model, 1, 13)
+        self.assertEqual(holder.tag, first.tag)
+        model.vault_response(10, first.tag, 0xE00, False)
+        model.vault_response(10, first.tag, 0xE01, True)
+        respond(model, holder, 1, vault=13)
+        responses = answered(model, 1)
+        self.assertEqual([f.data for f in responses[-1]], [0xA00])
+        self.assertEqual(len(responses), TAGS + 1)
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 2)
+
+    def test_core_reset_ends_the_drop(self):
+        model = SbsModel()
+        first = cut(model, 0, 9)
+        model.core_reset()
+        request = send_to(model, 0, 9)
+        self.assertEqual(request.tag, first.tag)
+        respond(model, request, 2)
+        self.assertEqual([f.data for f in answered(model, 0)[-1]], [0xA00, 0xA01])
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 0)
+
+    def test_flit_of_another_tag_is_taken_and_ends_the_drop(self):
+        model = SbsModel()
+        first = cut(model, 0, 5)
+        other = send_to(model, 0, 5)
+        model.vault_response(5, other.tag, 0x77, True)
+        model.vault_response(5, first.tag, 0x78, True)
+        self.assertEqual(answered(model, 0)[-1][0].data, 0x77)
+        self.assertEqual(model.reg_read(ADDR_RSP_UNEXPECTED), 1)
 
 
 class RequestErrors(unittest.TestCase):
