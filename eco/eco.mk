@@ -18,7 +18,7 @@ ECO_NEW_SETUP_MARGIN = 10
 ECO_NEW_HOLD_MARGIN = 7
 ECO_BASE_SETUP_MARGIN = 0
 ECO_SCAN_HOLD_CELL = HB3xp67_ASAP7_75t_R
-ECO_REPAIR_ROUNDS = 1 2
+ECO_REPAIR_ROUNDS = 1 2 3
 
 include tools/eco.mk
 

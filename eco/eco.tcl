@@ -52,7 +52,52 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# new flops, next to their sibling and on its clock leaf and scan enable
+proc net_driver_center {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [center [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {}
+}
+
+# The new flops of a sibling get a leaf buffer of their own, a copy of the sibling's leaf buffer on the same
+# parent net, placed beside them. A leaf that took the flops of three ports came out 12 ps later than the
+# tree's latest, and taking other nearby leaves gave a spread of 150 ps, because leaves of one unit differ.
+set clock_leaves {}
+proc clock_leaf {sibling_name sibling} {
+    global clock_leaves
+    if {[dict exists $clock_leaves $sibling_name]} {
+        return [dict get $clock_leaves $sibling_name]
+    }
+    set leaf_net [pin_net $sibling CLK]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+        dict set clock_leaves $sibling_name $leaf_net
+        return $leaf_net
+    }
+    set index [expr {[dict size $clock_leaves] + 1}]
+    set buffer [odb::dbInst_create $::block [$driver getMaster] "eco_clock_leaf_$index"]
+    [$buffer findITerm A] connect [pin_net $driver A]
+    set net [odb::dbNet_create $::block "eco_clknet_leaf_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set ::anchor [$buffer getName] [center $sibling]
+    lappend ::new_cells $buffer
+    dict set clock_leaves $sibling_name $net
+    return $net
+}
+
+# new flops, next to their sibling, on a nearby leaf of its clock and on its scan enable
 set new_cells {}
 set anchor {}
 set chain_after {}
@@ -62,7 +107,7 @@ foreach flop $eco_flops {
     set sibling [find_inst $sibling_name]
     # the database keeps the brackets of flat register names escaped, as the netlist reader wrote them
     set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
-    [$inst findITerm CLK] connect [pin_net $sibling CLK]
+    [$inst findITerm CLK] connect [clock_leaf $sibling_name $sibling]
     [$inst findITerm SE] connect [pin_net $sibling SE]
     dict set anchor [$inst getName] [center $sibling]
     dict lappend chain_after $sibling_name $name
@@ -146,18 +191,6 @@ proc tree_nets {net} {
     return $result
 }
 
-proc net_driver_center {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [center [$iterm getInst]]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        return [list [$box xMin] [$box yMin]]
-    }
-    return {}
-}
 
 proc leaf_root {token} {
     lassign [split $token :] kind value
