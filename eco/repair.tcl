@@ -39,6 +39,15 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
+
+# Every cell of the base stays where it is, through the repairs' own legalization too. A change of threshold
+# keeps a cell's size.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_names $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_cell_moves -skip_placing_again \
@@ -66,13 +75,6 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 
-# a change of threshold keeps the cell's size, so every cell of the base stays where it is
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_names $name] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
