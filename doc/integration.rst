@@ -3,6 +3,14 @@ Integration of the SBS switch
 
 The block ``sbs`` is the shared-buffer request switch and response reorder unit of the logic die, one flat level in ASAP7 at 1.475 GHz with 24 SRAM macros. Its link ports face the 4 link layers on the west edge and its vault ports face the 16 vault controllers on the east edge. The layout of release 1.1 is run r14, the flow of commit 7e57d87 on the RTL of commit 61b987f, with 158,362 cells after routing. It is run r13 (release 1.0, flow of commit 16f1008) with the routed hold repair's margin raised from 0.5 to 7 ps, which added 35 cells; r13 is run r12 (flow of commit a40b43e) with one port register of clk_core, g_vault[6].u_staging.credit_return, moved to an earlier clock leaf. The pins, grid, trees, offsets and every own-check figure that name r12 below therefore hold for r13 and r14 too, except the cell and hold-buffer counts. The power, drop and sign-off timing figures come from the whole sign-off run on r14 (Sign-off, Ninth run, r14, release 1.1). The block is not signed off: that run, made with the release bars, gives SIGNOFF FAIL, with the mutant score below its bar the only item that fails.
 
+Release 1.2 is the ECO of release 1.1 that drops the tails of cut responses at their vault ports (Interface of the SBS switch, Errors). It keeps r14's outline, pins, power grid, placement and clock tree, and adds 2,468 cells to it (runs/eco.rst). A parent that has integrated release 1.1 must take in the following:
+
+* Views. The netlist, GDS, SPEF and timing views change. The LEF abstract keeps its outline, pins and obstructions, because the ECO adds cells and wires inside the core only. The scan chains keep their ports and take 188 flops more (runs/eco.rst, Scan chains and clock leaves), so the test patterns change.
+* Timing. The port budgets and the clock ports are unchanged. The clk_core tree gains 20 leaf buffers, its insertion delay at SS moves from 369.1 to 371.5 ps and its skew from 55.7 to 58.0 ps, and the means of arrival that the port budgets count from move by less than 1 ps. Setup at SS reads +1.9 ps and hold at FF +5.8 ps in the sign-off command.
+* Registers. RSP_UNEXPECTED also counts the dropped tail flits of cut responses, each once. No register is added and no address moves.
+* Behaviour. A vault controller that cuts a response and sends its tail late no longer corrupts the response of another request. A vault that abandons a tail and then answers a new request of the same tag on the same vault has that response dropped as the tail (Interface of the SBS switch, Errors).
+
+
 The settings quoted below (flow/config.mk, flow/pins.tcl, flow/pdn.tcl and the constraints) are those of commit a40b43e, which run r12 used. The pins, the power grid and the constraints are the same in layout r11.
 
 Outline
@@ -157,7 +165,7 @@ Run r11b read 14.2 mV (2.03%) and 17.4 mV (2.48%) on layout r11, which has the s
 Power
 -----
 
-The sign-off command takes its power from its own activity run of the bench, with each SRAM macro at its specification figure and active every cycle (fakeram_256x128 3.0 mW, fakeram7_256x32 1.2 mW, fakeregfile_128x64 1.5 mW, 45.6 mW for the 24 macros). The static drop analysis counts the macros in the same way (Specification of the SBS switch, Floorplan).
+The sign-off command takes its power from its own activity run of the bench. Each SRAM macro counts twice over: with the power that the macro's Liberty view gives at the run's activity, and with its specification figure, active every cycle, which signoff/sbs.toml adds to each instance (fakeram_256x128 3.0 mW, fakeram7_256x32 1.2 mW, fakeregfile_128x64 1.5 mW, 45.6 mW for the 24 macros). On r14 the Liberty views give 135.2 mW for the 24 macros (127.3 mW of it internal power on their clock pins: 4.0 mW for each flit and pointer macro, 7.9 mW for each reorder macro), so the command's macro group reads 135.2 + 45.6 = 180.8 mW of the 275.2 mW (power/instances.tsv and report.json of the run, Sign-off, Ninth run). The static drop analysis takes the same figure for each instance, so both the power figure and the drop count the macros at 180.8 mW. The SRAM views of the kit are typical-only abstracts, so the macro figure is an estimate, and a parent that has the macros' own power should count each macro once, at that figure, and subtract the 180.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +186,7 @@ The sign-off command takes its power from its own activity run of the bench, wit
      - 275.2 mW, as on r13
      - sign-off run on r14, fcd15d4 (Sign-off, Ninth run, r14, release 1.1)
 
-The plan had assumed 86 mW, the macros and about 40 mW of logic. The power session of the sign-off command reads the TT Liberty and the TT extraction. No figure splits the power by clock domain or gives it in mode shift.
+The plan had assumed 86 mW, the macros at their specification figures and about 40 mW of logic, so the difference from the command's figure lies in the macros' Liberty power (135.2 mW) and in the logic being larger than planned. The power session of the sign-off command reads the TT Liberty and the TT extraction. No figure splits the power by clock domain or gives it in mode shift.
 
 Clocks
 ------
@@ -623,3 +631,8 @@ The repository and the reports of the runs named here do not give the following 
 * dynamic drop on any layout
 * the fault coverage and pattern count of the scan test
 * antenna figures at the pins
+
+Timing of the flow and of the sign-off command
+----------------------------------------------
+
+The flow's own timing and the sign-off command agree on constraints, derates (5% OCV, 10% on the SRAM cells), uncertainty and libraries, and they read the same routed layout. They differ in extraction. At the worst hold end of r14 at FF, g_link[3].u_link.u_reorder.u_sram_low.u_macro/raddr_in[5], the command reads +5.9 ps and the flow +9.0 ps. With the command's own SPEF loaded into a flow session the flow reads +5.94 ps, so the whole 3 ps lies in the parasitics. The flow's extraction gives less coupling capacitance: 11.06 fF against 10.15 fF on the data net behind the first inverter of the path (+1.7 ps on the data path), and Elmore delays 3 to 4.5% lower on the long M5 to M7 clock wires to the SRAM tap (-1.0 ps on the capture branch). Resistances, via resistances included, agree within 2%. Ends whose capture clock runs on long wires, such as the SRAM address and clock-tap ends, therefore read about 3 ps better in the flow than at sign-off. The routed hold repair's margin of 7 ps covers that, and no further margin was added in the ECO, which does not change those paths. Timing the routed repair on the command's extraction would remove the difference at its cause.

@@ -31,7 +31,7 @@
          if (state.current.kind == RESPONSE_NORMAL && state.duplicate_flits > 0) begin
            duplicate = new(state.current.record, RESPONSE_DUPLICATE, state.current.tag);
            for (int index = 0; index < state.duplicate_flits; index++) begin
-@@ -2108,6 +2119,333 @@
+@@ -2108,6 +2119,335 @@
      drain(20000, 1'b1);
    endtask
  
@@ -112,13 +112,15 @@
 +    flits = tail.flits.size();
 +  endtask
 +
-+  // sends COUNT requests on each link in LINK_MASK to vaults 0 to 7, waits for their answers, and returns them
-+  task automatic further_requests(input bit [LINKS-1:0] link_mask, input int count, ref request_record sent[$]);
++  // sends COUNT requests on each link in LINK_MASK to vaults FIRST_VAULT to FIRST_VAULT + 7, waits for their answers,
++  // and returns them
++  task automatic further_requests(input bit [LINKS-1:0] link_mask, input int count, ref request_record sent[$],
++                                  input int first_vault = 0);
 +    request_record last_sent[LINKS];
 +    for (int index = 0; index < count; index++) begin
 +      for (int link = 0; link < LINKS; link++) begin
 +        if (link_mask[link]) begin
-+          last_sent[link] = send_packet(link, 1 + sb.random.below(MAX_FLITS), sb.random.below(8), 0, 0);
++          last_sent[link] = send_packet(link, 1 + sb.random.below(MAX_FLITS), first_vault + sb.random.below(8), 0, 0);
 +          sent.push_back(last_sent[link]);
 +        end
 +      end
@@ -171,11 +173,11 @@
 +
 +  // R25: each link's cut tag comes round to a new request while the cutting vault still holds the tail; the tail
 +  // then comes and must be dropped, and the new request gets its own response. Link 0's tail ends with last and the
-+  // new request goes to the cutting vault itself; the others go to vaults 13 to 15.
-+  task automatic cut_tail_after_tag_reuse();
++  // new request goes to the cutting vault itself. The step runs four times, so that every vault port cuts once.
++  task automatic cut_tail_after_tag_reuse(input int cut_vault[LINKS], input int holder_vault[LINKS],
++                                          input int further_vault);
 +    int lengths[LINKS] = '{5, 6, 5, 7};
 +    bit with_last[LINKS] = '{1'b1, 1'b1, 1'b0, 1'b0};
-+    int holder_vault[LINKS] = '{9, 13, 14, 15};
 +    request_record cut[LINKS];
 +    request_record holder[LINKS];
 +    request_record further[$];
@@ -184,19 +186,19 @@
 +    longint counted_before;
 +    counted_before = sb.expected_unexpected;
 +    for (int link = 0; link < LINKS; link++) begin
-+      arm_cut(9 + link, lengths[link], with_last[link], 1'b1);
++      arm_cut(cut_vault[link], lengths[link], with_last[link], 1'b1);
 +    end
 +    for (int link = 0; link < LINKS; link++) begin
-+      cut_request(link, 9 + link, cut[link]);
-+      vaults[9 + link].release_budget = 0;
++      cut_request(link, cut_vault[link], cut[link]);
++      vaults[cut_vault[link]].release_budget = 0;
 +    end
-+    further_requests('1, TAGS - 1, further);
++    further_requests('1, TAGS - 1, further, further_vault);
 +    for (int link = 0; link < LINKS; link++) begin
 +      holder_request(link, holder_vault[link], cut[link].tag, holder[link]);
 +    end
 +    tails = 0;
 +    for (int link = 0; link < LINKS; link++) begin
-+      send_tail(9 + link, flits);
++      send_tail(cut_vault[link], flits);
 +      tails += flits;
 +    end
 +    repeat (40) @(posedge clk_core);
@@ -365,7 +367,7 @@
    task automatic test_errors();
      request_record record;
      int bad;
-@@ -2241,6 +2579,35 @@
+@@ -2241,6 +2581,38 @@
      end
      program_registers(int'(VAULT_SHIFT_RESET), 32, 32, 32, 32);
  
@@ -377,7 +379,10 @@
 +    check_counters();
 +
 +    step("R25: a cut response's tail held while 31 further requests of its link are answered by other vaults, then sent after the tag comes round to a new request");
-+    cut_tail_after_tag_reuse();
++    cut_tail_after_tag_reuse('{9, 10, 11, 12}, '{9, 13, 14, 15}, 0);
++    cut_tail_after_tag_reuse('{0, 1, 2, 3}, '{0, 4, 5, 6}, 8);
++    cut_tail_after_tag_reuse('{4, 5, 6, 7}, '{4, 0, 1, 2}, 8);
++    cut_tail_after_tag_reuse('{13, 14, 15, 8}, '{13, 9, 10, 11}, 0);
 +    drain(10000, 1'b1);
 +    check_counters();
 +    register_write(REG_RSP_UNEXPECTED, 32'h0);

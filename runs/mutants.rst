@@ -128,3 +128,17 @@ The sign-off's inputs are unchanged by the check, so its scores stay at 25 of 30
 
 ``make sim`` catches mutant 5, which the sign-off's runs cannot see. Mutant 25 needs a run that takes slot 135 of bank 2, which the current runs do not reach.
 
+
+Release 1.2
+-----------
+
+The draw follows the RTL, so it moved with the change of release 1.2 (eco/rtl.patch). It was run with ``make eco-bench`` (``signoff run signoff/sbs_eco.toml --only lock,design,bench,coverage,mutants -j 6``) on the patched RTL and bench.
+
+================================================ ============ ============ ========
+Bench                                            General      Control      Coverage
+================================================ ============ ============ ========
+release 1.2, R25 step with cuts at vaults 9 to 12 25 of 30     17 of 20     pass
+release 1.2, R25 step at every vault port        26 of 30     17 of 20     pass
+================================================ ============ ============ ========
+
+The first run's survivors were general mutants 5, 7, 11, 26 and 30 and control mutants 99, 105 and 107. Mutants 5, 7 and 11 are those of release 1.1 above, and 26 is the comparator of a free slot of bank 2, like 25 before. Mutant 30 is new: checked_last of vault port 1 stuck at 1, so that the port never sees a response reach 4 flits without last. Only a tail that comes after its tag has been allocated again tells it apart, and the R25 step cut at vaults 9 to 12 only. The step now runs four times, so that every vault port cuts once, and mutant 30 is caught. The general score, 26 of 30 (86.7%), meets the bar, and the row of signoff/pending is removed. The base's draw on release 1.1's RTL and bench, which are frozen, stays at 25 of 30 and runs only in ``make bench-base``.

@@ -101,13 +101,13 @@ Review cases R21 to R25
 
 Findings R21 to R25 come from the functional change of release 1.2, in which a vault response port drops the tail of a response that was cut at its 4th flit (Interface of the SBS switch, Errors). Their steps are part of ``test=errors`` in the testbench of the ECO (eco/tb.patch), at the ports only, and the bench's scoreboard and the reference model follow the new rule. Before the steps, each vault that still drops a tail from the earlier steps of the run answers a request of another tag, so that no drop is left over. Each step sets the tag limits back to 32.
 
-* R25: each link has a response cut by its vault (5 or 7 flits, with or without last) whose tail the vault holds. 31 further requests of the link are answered by vaults 0 to 7, and the 32nd request, which holds the cut tag again, is held at its vault until the tails have been sent one at a time. That request must be answered whole, and RSP_UNEXPECTED must read the 7 tail flits. On link 0 the new request goes to the cutting vault itself, after a tail that ends with last.
+* R25: each link has a response cut by its vault (5 to 7 flits, with or without last) whose tail the vault holds. 31 further requests of the link are answered by eight other vaults, and the 32nd request, which holds the cut tag again, is held at its vault until the tails have been sent one at a time. That request must be answered whole, and RSP_UNEXPECTED must count the 7 tail flits. On link 0 the new request goes to the cutting vault itself, after a tail that ends with last. The step runs four times, with the cuts at vaults 9 to 12, 0 to 3, 4 to 7 and 13, 14, 15 and 8, so that every vault port cuts once. The first version cut at vaults 9 to 12 only, and mutant 30 of the draw on release 1.2's RTL (checked_last of vault port 1 stuck at 1) survived it.
 * R21 and R23: the tails are abandoned, once for a response of exactly 4 flits without last. 64 more requests run on each link, and each cut tag must be reused at least twice. Then each cutting vault's next response, of another tag, must arrive whole. On vault 11 that response comes from another link with the same 5-bit tag number.
 * R22: a link reset while two tails are still to come, then 31 requests and a request on each cut tag, then the tails, which must be dropped and counted (3).
 * R24 is read in the R25 and R22 steps, which compare RSP_UNEXPECTED with the number of tail flits sent.
 * A last step checks that a core reset ends dropping: a tag cut at vault 9, a core reset, and a later request of the same tag at vault 9 must be answered.
 
-On release 1.1's RTL the new bench fails ``test=errors`` with 30 errors and passes the other 11 runs. The first errors are those of R25, for example ``link 0: response flit 0 of packet 563 sent before vault 9 returned it`` and ``link 0: the request that holds the cut tag again, packet 563 (tag 0000000e, vault 9), was not answered whole: answered 1 errored 0, 1 of 4 flits``, and RSP_UNEXPECTED reads 8 against 7. R22 fails the same way (``link 0: the request that holds the cut tag after the link reset, packet 926 (tag 00000012, vault 13), was not answered whole``). On release 1.2's RTL all 12 runs pass, with ``R25: 7 tail flits sent after 31 further requests of each link; expected RSP_UNEXPECTED 7``, ``R21, R23: cut tags 00000010 0000002d 0000004d reused 2 2 2 times; next responses of vaults 9 to 11 (tags 00000011 0000002e 0000006d) taken whole`` and ``R22: 3 tail flits sent after the link reset and 31 further requests; expected RSP_UNEXPECTED 3``. The 12 runs take 12.9 s in Verilator against 11.6 s before, the error run 0.89 s against 0.63 s.
+On release 1.1's RTL the new bench fails ``test=errors`` with 30 errors and passes the other 11 runs. The first errors are those of R25, for example ``link 0: response flit 0 of packet 563 sent before vault 9 returned it`` and ``link 0: the request that holds the cut tag again, packet 563 (tag 0000000e, vault 9), was not answered whole: answered 1 errored 0, 1 of 4 flits``, and RSP_UNEXPECTED reads 8 against 7. R22 fails the same way (``link 0: the request that holds the cut tag after the link reset, packet 926 (tag 00000012, vault 13), was not answered whole``). On release 1.2's RTL all 12 runs pass, with ``R25: 7 tail flits sent after 31 further requests of each link; expected RSP_UNEXPECTED 7``, ``R21, R23: cut tags 00000010 0000002d 0000004d reused 2 2 2 times; next responses of vaults 9 to 11 (tags 00000011 0000002e 0000006d) taken whole`` and ``R22: 3 tail flits sent after the link reset and 31 further requests; expected RSP_UNEXPECTED 3``. The 12 runs took 12.9 s in Verilator against 11.6 s before, the error run 0.89 s against 0.63 s, with the R25 step run once.
 
 Five faults were planted in scratch copies of release 1.2's RTL, one at a time: dropping that does not end at a flit of another tag, a core reset that does not clear it, a tag compared on 5 bits instead of 7, a tail flit with last that does not end dropping, and tail flits that are not counted. Each fails ``test=errors``. The 5-bit compare and the first fault are caught by the earlier step in which every tag is answered with 4, 5 and 6 flits, not by the new steps.
 
