@@ -1,4 +1,3 @@
-# functional change on the routed base layout
 # New cells come from eco/derive.py. Every other cell keeps its place, and only the nets whose pins change are
 # routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -97,7 +96,7 @@ proc clock_leaf {sibling_name sibling} {
     return $net
 }
 
-# new flops, next to their sibling, on a nearby leaf of its clock and on its scan enable
+# new flops, next to their sibling, on its scan enable
 set new_cells {}
 set anchor {}
 set chain_after {}
@@ -364,8 +363,8 @@ proc chain_next {flop} {
     error "eco: [$flop getName] has no next flop in its chain"
 }
 
-# The next flop of the chain can have a later clock, behind a clock gate, than the new flops, which take their
-# sibling's leaf. A hold buffer in front of it stands in for the delay of the link that the splice cut off.
+# The next flop of the chain can have a later clock, behind a clock gate, than the new flops. A hold buffer in
+# front of it stands in for the delay of the link that the splice cut off.
 set scan_file [open $::env(ECO_SCAN_INSERTED) w]
 set scan_holds 0
 dict for {sibling_name names} $chain_after {

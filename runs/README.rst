@@ -32,6 +32,9 @@ clock_route r14    GDS, routed hold margin 7 ps   7e57d87     +4.8 (gate)  n/a  
 handoff r14        views written and read back    7e57d87     +0.6 (SS)    n/a        see record n/a        n/a    n/a
 signoff rel 1.0    --release run, FAIL (mutants)  af61aaf     +2.9 (SS)    n/a        +0.9 (FF)  n/a        pass   26,723
 signoff r14        --release run, FAIL (mutants)  fcd15d4     +2.9 (SS)    n/a        +5.9 (FF)  n/a        pass   26,726
+eco b1 to b7       ECO trials, see record         draft       see record   n/a        see record n/a        0      n/a
+eco e1 (b8)        ECO, GDS, trial sign-off       3bbce35     +1.9 (SS)    n/a        +5.8 (FF)  n/a        0      27,025
+handoff e1         views written and read back    a453edd     -2.0 (views) n/a        +6.7 (FF)  n/a        n/a    n/a
 ================== ============================== =========== ============ ========== ========== ========== ====== ============
 
-Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Review cases R17 to R20 (review_cases.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst), Hand-off views of r12, r13 and r14 (handoff.rst).
+Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Review cases R17 to R25 (review_cases.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst), Hand-off views of r12, r13, r14 and e1 (handoff.rst), Functional ECO of release 1.2 (eco.rst).

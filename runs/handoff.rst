@@ -1,5 +1,5 @@
-Hand-off views of r12, r13 and r14
-==================================
+Hand-off views of r12, r13, r14 and e1
+======================================
 
 The hand-off views of the SBS switch were written from routed layout r12 (flow of commit a40b43e, 158,327 cells, 24 SRAMs, die 181.44 x 362.88 um) by ``make handoff`` at commit 57f6d85, and each view was read back once by ``make handoff-readback`` at commit 57f9369, as a parent's team would read it. The layout's build folder was only read. The views were written into a folder of their own, given as ``HANDOFF``.
 
@@ -124,3 +124,27 @@ Views of r14
 ------------
 
 Layout r14 (runs/clock_route.rst, "Routed hold margin") is r13 with the routed hold repair's margin raised from 0.5 to 7 ps: 35 more cells, 158,362 in all. Its views were written by ``make handoff`` and read back by ``make handoff-readback`` and ``make handoff-readback-cases`` with the hand-off rules of commit 7e57d87 (unchanged since 57f9369), 4 threads a session, beside the release run of release 1.0. The extraction took the layout clean at SS, TT and FF, and the read-back gave 41 PASS lines and no FAIL. The netlist has 158,386 instances (158,362 cells and the 24 SRAMs); the sizes of the abstract, the pins, arc sets and timed ends of the models, and the GDS's top cell and outline are those of r13. The flat timing of the views gives setup +0.6 ps on clk_core at SS as on r13, hold +9.0 ps on clk_core at FF (raddr_in[5] of g_link[3]'s low reorder SRAM) and +6.7 ps in mode shift at FF, where r13 gave +0.7 ps. The bad cases failed as above, each with its view named. The sign-off command was not run on the views.
+
+Views of e1
+-----------
+
+Layout e1 is release 1.2's ECO on r14 (runs/eco.rst), 160,830 cells. Its views were written by ``make handoff`` and read back by ``make handoff-readback`` with the hand-off rules of commit a453edd (unchanged since 57f9369), from the trial build of the ECO on the same scripts (b8), beside the release run of release 1.2. The extraction took the layout clean at SS, TT and FF, and the read-back gave no FAIL line. The netlist has 160,854 instances (160,830 cells and the 24 SRAMs). The abstract keeps r14's size and 5,692 signal pins, the models keep their 11,155 arc sets and 5,575 and 5,574 timed ends, and the GDS keeps its top cell and outline. The bad cases were not run again, because the read-back rules did not change.
+
+======= ======= ========= ========= ========
+Mode    Corner  Clock     Setup     Hold
+======= ======= ========= ========= ========
+func    SS      clk_core  -2.0      +27.1
+func    SS      clk_link  +104.9    +34.1
+func    SS      clk_reg   +4,245.5  +40.3
+func    TT      clk_core  +87.3     +17.0
+func    TT      clk_link  +373.2    +19.4
+func    TT      clk_reg   +4,395.1  +23.1
+func    FF      clk_core  +128.3    +9.0
+func    FF      clk_link  +439.3    +12.2
+func    FF      clk_reg   +4,474.3  +15.2
+shift   SS      clk_shift +226.8    +23.5
+shift   TT      clk_shift +1,081.0  +16.0
+shift   FF      clk_shift +1,555.1  +6.7
+======= ======= ========= ========= ========
+
+The flat timing of the views, which uses the flow's extraction, reads -2.0 ps of setup on clk_core at SS, at u_response_xbar.g_port[3].g_slot[0].value[57] (a vault response input into a port slot, the path that was the worst in release 1.1 too), where r14's views read +0.6 ps. The sign-off command reads +1.9 ps on the same layout (runs/eco.rst), and the flow's extraction reads such ends about 3 ps lower than the command's (Integration of the SBS switch, Timing of the flow and of the sign-off command). A parent that times the views flat with the flow's extraction sees this miss, and one that uses the command's parasitics does not. Hold at FF is +9.0 ps on clk_core and +6.7 ps in mode shift, as on r14.

@@ -1,4 +1,4 @@
-Review cases R17 to R20
+Review cases R17 to R25
 =======================
 
 Findings R17 to R19 of the design review are checked by directed steps in the testbench, at the ports only, so the same files run on the netlists. R20 is checked by an assertion inside the design, described below. Each step was run on the RTL as it stands and then on a scratch copy of the RTL with one planted fault that breaks the rule of the step. The faults in the copies of R17, R18 (ingress) and R19 are armed only from a time just before the step, because each of them breaks every core or link reset, and the earlier episodes of the run would otherwise reach the error limit before the step.
