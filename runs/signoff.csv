@@ -15,4 +15,4 @@ sbs,power_mw,275.201
 sbs,setup_slack_ns,0.002928
 sbs,synth_cells,120944
 sbs,timed_endpoints,224953
-sbs,wire_length_um,1.80754e+06
+sbs,wire_length_um,1.88094e+06
