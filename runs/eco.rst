@@ -105,4 +105,4 @@ equivalence with the synthesized RTL          pass               pass (equiv 6 o
 scan shift and reset simulations              pass               pass
 ============================================= ================== ==================
 
-The setup figure is the worst vault response input into a port slot, as in release 1.1, slowed by 1 ps by rerouted neighbours. The flow's own timing reads such paths about 3 ps lower than the sign-off command, for the reason given in Integration of the SBS switch, Timing of the flow and of the sign-off command.
+The release run of release 1.2 on a clean clone of a453edd rebuilt the same layout and gave the same figures (runs/signoff.rst, "Tenth run, e1, release 1.2"), with the port skew of clk_core at 30.1 ps at SS against 20.4 ps on r14, within its limit of 33.9 ps. The setup figure is the worst vault response input into a port slot, as in release 1.1, slowed by 1 ps by rerouted neighbours. The flow's own timing reads such paths about 3 ps lower than the sign-off command, for the reason given in Integration of the SBS switch, Timing of the flow and of the sign-off command.
