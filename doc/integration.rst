@@ -516,7 +516,7 @@ Each clock domain has an asynchronous, active-low reset that a two-flop synchron
      - 60 ns
      - returns the register contents to their reset values and clears the register-port handshake. An access in progress is abandoned. Traffic goes on, and later packets use the reset vault map and tag limits.
 
-A port enters its reset state within 4 cycles of its own clock after its reset falls, and within 8 clk_link cycles for the link ports under rst_core_n, which crosses two synchronizers. After a reset ends, the first access on every port may come in the next cycle of its clock.
+A port enters its reset state within 4 cycles of its own clock after its reset falls, and within 8 clk_link cycles for the link ports under rst_core_n, which crosses two synchronizers. After a reset ends, the first access on every port may come in the next cycle of its clock. The next cycle begins at the first rising edge of the port's clock after the reset input rises, so the first access is sampled at the second edge.
 
 .. list-table::
    :header-rows: 1

@@ -6,14 +6,14 @@ The block ``sbs`` connects 4 serial-link layers to 16 vault controllers of a sta
 Clocks
 ------
 
-=========== ========= ================================================ ======================
-Clock       Period    Source                                           Ports timed on it
-=========== ========= ================================================ ======================
-clk_core    678 ps    logic-die PLL                                    vault*
-clk_link    1,000 ps  link-layer SerDes PLL, asynchronous to clk_core  link*
-clk_reg     10 ns     management controller, asynchronous              reg_*
-clk_shift   5 ns      tester, used only while test_mode is 1           every port, in test
-=========== ========= ================================================ ======================
+=========== ========= ============================================================= ======================
+Clock       Period    Source                                                        Ports timed on it
+=========== ========= ============================================================= ======================
+clk_core    678 ps    logic-die PLL                                                 vault*
+clk_link    1,000 ps  link-layer SerDes PLL, asynchronous to clk_core               link*
+clk_reg     10 ns     management controller, asynchronous                           reg_*
+clk_shift   5 ns      tester, used only while test_mode is 1, ignored while it is 0 every port, in test
+=========== ========= ============================================================= ======================
 
 Every clock must run while any reset is asserted. Ports are sampled and driven on the rising edge of their clock.
 
@@ -126,9 +126,9 @@ Link protocol
 
 Both directions use credits. A sender holds a count of credits, starts at zero after its reset, spends one for each flit that it sends, and gains one for each one-cycle pulse of the matching credit signal. It never sends without a credit. Credit pulses come at most one per cycle.
 
-Requests (rx). The block's ingress buffer holds 16 flits, counted up to and including the core-side output register. Once both the link side and the core side of link i are out of reset, the block pulses ``link{i}_rx_credit`` once for each free entry that the link layer does not already hold a credit for, so after a reset the link layer receives exactly 16 credits. A flit returns its credit when it leaves the output register for the enqueue unit, so a header that waits there (for a tag, say) holds its entry, and the link layer never holds more than 16 credits and flits in the buffer together. The link layer may send one flit per cycle. The core starts a packet only when all of its flits are in the buffer, so a packet leaves on a vault port without gaps caused by the link.
+Requests (rx). The block's ingress buffer holds 16 flits, counted up to and including the core-side output register. Once both the link side and the core side of link i are out of reset, the block pulses ``link{i}_rx_credit`` once for each free entry that the link layer does not already hold a credit for, so after a reset the link layer receives exactly 16 credits. A flit returns its credit when it leaves the output register for the enqueue unit, so a header that waits there (for a tag, say) holds its entry, and the link layer never holds more than 16 credits and flits in the buffer together. The link layer may send one flit per cycle. The core starts a packet only when all of its flits are in the buffer, so a packet leaves on a vault port without gaps caused by the link. Full rate needs a link layer that uses each credit at most 2 clk_link cycles after the edge at which it samples the pulse.
 
-Responses (tx). The block sends a response flit only while it holds a response credit. The link layer pulses ``link{i}_tx_credit`` once for each free entry of its own receive buffer. The block counts up to 31 credits, and a link layer must not grant more. Full rate needs at least 4 credits in circulation.
+Responses (tx). The block sends a response flit only while it holds a response credit. The link layer pulses ``link{i}_tx_credit`` once for each free entry of its own receive buffer. The block counts up to 31 credits, and a link layer must not grant more. Full rate needs at least 5 credits in circulation with a link layer that pulses tx_credit in the cycle after it takes the flit, and one more for each further cycle of its turnaround.
 
 Every request packet that the block accepts at a link port gets exactly one response packet on the same link, in the order in which the requests were accepted, from the vault or, after a core reset, from the block as an errored response (see Resets). The link layer may therefore match responses to requests by order alone.
 
@@ -139,7 +139,7 @@ Both vault ports use valid and ready. A flit moves in a cycle in which valid and
 
 On a request port, the flits of one packet leave in order and without flits of another packet between them. Without contention they leave one every second cycle behind the header (see Latency). A vault controller sees at most 32 outstanding requests from each link.
 
-On a response port, rsp_ready may be 0 in any cycle, because the crossbar's links are shared. A vault controller sends the flits of one response in order and without flits of another response between them, and ends it with last. Responses of different requests may come back in any order and on any vault port. A vault controller must answer each request exactly once.
+On a response port, rsp_ready may be 0 in any cycle, because the crossbar's links are shared. A vault controller sends the flits of one response in order and without flits of another response between them, and ends it with last. Idle cycles may come between them. A vault controller may start a response once it has taken the request's header. Responses of different requests may come back in any order and on any vault port. A vault controller must answer each request exactly once.
 
 Vault controllers are reset by rst_core_n together with the block. This is an integration requirement: no response from before a core reset may reach the block after it.
 
@@ -165,13 +165,13 @@ Latency
 
 Both latencies are fixed when there is no contention, because the vault controllers' queue model counts on them. They are counted in clk_core cycles and measured at the ports as follows. The edges of clk_core and clk_link never coincide in the testbench, so every count below is exact.
 
-Request latency. Let L be the rising clk_link edge at which the last flit of a packet is sampled on ``link{i}_rx_*``. The flit is written into the ingress buffer at the next clk_link edge, L + 1,000 ps. The header is in the buffer's core-side output register from the third rising clk_core edge after that write; call it E0. If E8 is the clk_core edge at which the header first appears on ``vault{j}_req_*`` (valid high after the edge), the request latency is the number of clk_core edges from E0 to E8, both counted, which equals the smallest whole number of cycles not less than (E8 - L - 1,000 ps) / 678 ps, less 2. The limit is 9 cycles and the design gives exactly 9 without contention.
+Request latency. Let L be the rising clk_link edge at which the last flit of a packet is sampled on ``link{i}_rx_*``. The flit is written into the ingress buffer at the next clk_link edge, L + 1,000 ps. The header is in the buffer's core-side output register from the third rising clk_core edge after that write; call it E0. If E8 is the clk_core edge at which the header first appears on ``vault{j}_req_*`` (valid high after the edge), the request latency is the number of clk_core edges from E0 to E8, both counted, which equals the smallest whole number of cycles not less than (E8 - L - 1,000 ps) / 678 ps, less 2. The limit is 9 cycles and the design gives exactly 9 without contention. Without contention means that no other request packet is between the ingress buffers' output registers and the vault ports while the packet passes, because all links share the buffer's banks.
 
 Data-flit cadence. Without contention, data flit k (k = 1 to 3) of a packet appears on the vault port 2k cycles after the header, provided the vault takes each flit in the cycle that it appears. With the header in pipeline cycle 8, the data flits are in cycles 10, 12 and 14, which are 11, 13 and 15 in the latency count above.
 
 Response latency. Let E0 be the clk_core edge at which a response flit moves on ``vault{j}_rsp_*``, and T the clk_link edge at which that flit first appears on ``link{i}_tx_*``. The flit is written into the egress buffer at the seventh clk_core edge after E0, and reaches the link port at the third clk_link edge after that write, provided the block holds a response credit and no earlier flit waits. The crossing is counted at its longest, 3 clk_link cycles, so the response latency is 1 plus the smallest whole number of cycles not less than (T - E0 - 3,000 ps) / 678 ps. The limit is 8 cycles. The design gives 8 when the crossing takes nearly its longest and 7 otherwise, so the largest figure over many flits is 8.
 
-Throughput. With all four links sending at one flit per clk_link cycle and vault addresses uniform over the 16 vaults, the block carries at least 2.7 request flits per clk_core cycle to the vault ports and 2.7 response flits per clk_core cycle to the link ports, when the vault controllers take every offered flit and return responses as long as the requests. The link rate itself is 4 x 678 / 1,000 = 2.712 flits per clk_core cycle.
+Throughput. With all four links sending at one flit per clk_link cycle and vault addresses uniform over the 16 vaults, the block carries at least 2.7 request flits per clk_core cycle to the vault ports and 2.7 response flits per clk_core cycle to the link ports, with packets of 1 to 4 flits in equal shares, when the vault controllers take every offered flit and return responses as long as the requests within 30 clk_core cycles of a request's last flit. The link rate itself is 4 x 678 / 1,000 = 2.712 flits per clk_core cycle.
 
 Registers
 ---------
@@ -193,7 +193,7 @@ Address      Name                         Access  Reset         Fields
 
 Counters saturate at 0xFFFF. A write to a counter clears it whatever the data (RW1C here means any write clears). A count that occurs in the cycle of the clear is lost.
 
-STATUS[3:0] are set when a flit arrives on a link whose ingress buffer is full, and are cleared only by rst_link_n. STATUS[7:4] are 1 while both halves of link i are out of reset and the link's credit logic runs, whatever its tag limit. STATUS[8] is 1 while the core is in reset.
+STATUS[3:0] are set when a flit arrives on a link whose ingress buffer is full, and are cleared only by rst_link_n. STATUS[7:4] are 1 while both halves of link i are out of reset and both its buffers run, also while the link sends the errored responses of a core reset, whatever its tag limit. STATUS[8] is 1 while the core is in reset.
 
 Register fields read back as written (all 5 bits of SHIFT and all 6 bits of LIMIT, also values above 28 and 32), and unused bits read 0.
 
@@ -207,8 +207,9 @@ Errors
 ================================================ ==========================================================================
 Case                                             Outcome
 ================================================ ==========================================================================
-rx flit with bad parity                          counted in RX_PARITY_ERRORS; the flit is passed on unchanged; flits that the block
-                                                 drops are not checked
+rx flit with bad parity                          counted in RX_PARITY_ERRORS; the flit is passed on unchanged; a flit is checked
+                                                 when the core side reads it from the ingress buffer, so a flit dropped
+                                                 before then is not counted
 packet reaches 4 flits without a last flag       the 4th flit ends it (req_last 1 at the vault); counted in RX_LENGTH_ERRORS;
                                                  later flits up to and including the next last flag are dropped, and their
                                                  credits are returned
@@ -226,7 +227,7 @@ response reaches 4 flits without last            the 4th flit ends it and is sen
 pointer word with bad parity                     counted in POINTER_PARITY_ERRORS; the buffer goes on with the word as read
 ================================================ ==========================================================================
 
-Each vault port counts the flits of the response that it is receiving. A vault controller sends the flits of one response together, so the port's count is the response's length, and the port sees a response reach 4 flits without last when the link's reorder buffer cuts it. The tail of a cut response is therefore never taken as another request's response, however many requests of the link have been answered before it comes. The tag is not held back, because tags are allocated in request order and holding one would stop every later request of the link, so a tail that never comes stops nothing. A vault that abandons a tail and whose next response answers a new request with the same tag, on the same vault, has that response dropped as the tail, and the link then waits for it.
+Each vault port counts the flits of the response that it is receiving. A vault controller sends the flits of one response without flits of another response between them, so the port's count is the response's length, and the port sees a response reach 4 flits without last when the link's reorder buffer cuts it. The tail of a cut response is therefore never taken as another request's response, however many requests of the link have been answered before it comes. The tag is not held back, because tags are allocated in request order and holding one would stop every later request of the link, so a tail that never comes stops nothing. A vault that abandons a tail and whose next response answers a new request with the same tag, on the same vault, has that response dropped as the tail, and the link then waits for it.
 
 Resets
 ------
@@ -243,7 +244,7 @@ rst_link_n  20 ns           the link halves of the 8 link buffers, both credit c
 rst_reg_n   60 ns           the register-port handshake and the register contents, including the counters
 =========== =============== ====================================================================================
 
-The minimum lengths cover the synchronizers into each domain that the reset must reach (two or three cycles of each clock), the flush of the link buffers described below, and a margin. A port enters its reset state within 4 cycles of its own clock after its reset input falls, and within 8 clk_link cycles for the link ports under rst_core_n, which crosses two synchronizers. A packet whose last flit arrives in that window may be delivered or lost to the flush, and if it is lost it gets an errored response. After a reset ends, the first access on every port may come in the next cycle of its clock. The block holds the port in its reset state until it can take it.
+The minimum lengths cover the synchronizers into each domain that the reset must reach (two or three cycles of each clock), the flush of the link buffers described below, and a margin. A port enters its reset state within 4 cycles of its own clock after its reset input falls, and within 8 clk_link cycles for the link ports under rst_core_n, which crosses two synchronizers. A packet whose last flit arrives in that window may be delivered or lost to the flush, and if it is lost it gets an errored response. After a reset ends, the first access on every port may come in the next cycle of its clock. The next cycle begins at the first rising edge of the port's clock after the reset input rises, so the first access is sampled at the second edge. The block holds the port in its reset state until it can take it.
 
 Core reset alone (rst_core_n):
 
@@ -252,13 +253,13 @@ Core reset alone (rst_core_n):
 * Egress. The link side flushes the egress buffer. A response that is partly sent on the link is completed with one flit with last and error set. Then, for every request that the link accepted before the flush and that has not been answered, the link side sends one single-flit response with last and error set, in request order, before any response from the core. The block keeps the count of accepted, unanswered requests of each link in clk_link for this.
 * Request count. A request is accepted with the first flit after a last flag or after rst_link_n. Requests are counted by last flags alone, so a packet that is cut at its 4th flit is one request and gets one response.
 * Request credits. No new credits are given while the core is in reset. They resume when the link side sees the core out of reset and has sent the completing flit and every errored response that it owes. A link layer that holds back its response credits therefore cannot add requests at every core reset, and the count of unanswered requests stays bounded.
-* Repeated core resets. A core reset that begins a few cycles after an earlier one has ended flushes both buffers of every link again. The core side of a link starts only after its link side has flushed for the latest core reset that it has seen, so no flit kept from before that flush is decoded. A gap too short for the link side to see makes the two resets one, and the core does not start within it.
+* Repeated core resets. A core reset that begins a few cycles after an earlier one has ended flushes both buffers of every link again. The core side of a link starts only after its link side has flushed for the latest core reset that it has seen, so no flit kept from before that flush is decoded. A gap of 3 ns or more always gives a second reset. A shorter one may make the two one, and the core does not start within it.
 * Vault ports: req_valid and rsp_ready are 0 while the core is in reset.
 
 Link reset alone (rst_link_n):
 
 * The link sides of all 4 links are cleared. rx_credit and tx_valid are 0 during the reset.
-* Ingress. A packet that the core has started is finished, because all its flits are already in the buffer, so no vault stays locked. The rest of the buffer is dropped. A finished packet that ends at its 4th flit without a last flag is not followed by a tail drop, and the first flit after the link reset is taken as a header.
+* Ingress. A packet that the core has started (its header has left the ingress buffer with a tag) is finished, because all its flits are already in the buffer, so no vault stays locked. The rest of the buffer is dropped, a header that waits for a tag included. A finished packet that ends at its 4th flit without a last flag is not followed by a tail drop, and the first flit after the link reset is taken as a header.
 * Egress. The core goes on reading out responses owed to requests accepted before the link reset and discards them, so every tag comes free. Responses to requests accepted after the reset follow in order.
 * After the reset, each link receives 16 request credits once its core side is ready, and the block waits for the link layer's response credits.
 

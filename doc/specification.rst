@@ -117,11 +117,11 @@ Link buffers and crossings
 
 Each dual-clock FIFO stores its entries in flops of the writer's clock, with a clock gate per entry, and passes Gray-coded pointers through two-flop synchronizers. The ingress FIFO is written by clk_link and read by clk_core; the egress FIFO the other way round. The link side of the ingress samples rx_* into an input register and writes the FIFO one clk_link cycle later. The link side of the egress loads tx_* from the FIFO at the third clk_link edge after the entry was written. These fixed structures define the crossing times that the latency definitions of the interface use.
 
-Credit loop, ingress. From the link layer's flit to the returned credit: port input register (1 clk_link cycle), FIFO write (1), pointer synchronizer into clk_core and the read (3 clk_core cycles, about 2 clk_link cycles), read pointer synchronizer back into clk_link (2 to 3), credit register (1) and the link layer's own turnaround (at least 1): about 9 clk_link cycles. The 16 entries cover the loop at one flit per cycle with 7 entries to spare, which also covers the packet rule (a packet starts only when all its flits are present).
+Credit loop, ingress. From the link layer's flit to the returned credit: port input register (1 clk_link cycle), FIFO write (1), pointer synchronizer into clk_core and the read (3 clk_core cycles, about 2 clk_link cycles), read pointer synchronizer back into clk_link (2 to 3), credit register (1) and the link layer's own turnaround (at least 1): about 9 clk_link cycles without load. Under load the core side's reads wait for banks and tags and lengthen the loop, so the 16 entries cover it at one flit per cycle, packet rule included (a packet starts only when all its flits are present), with about one entry to spare when the link layer uses each credit at most 2 clk_link cycles after sampling it.
 
 Credit loop, egress. From the reorder pick to the returned free entry: pick and read (2 clk_core cycles), FIFO write, pointer synchronizer and output register (3 clk_link cycles, about 4.4 clk_core), read pointer synchronizer back (3 clk_core): about 10 clk_core cycles, in which the link drains 6.8 flits at full rate. The 8 entries cover it.
 
-Tag loop. A link needs about 0.27 requests per clk_core cycle at full rate with packets of 2.5 flits on average. 32 tags cover a round trip of 32 / 0.27 = 118 cycles, of which the block uses about 9 + 3 + 8 + 6 = 26 (request pipeline, ingress crossing, response pipeline, read-out of a 4-flit response), leaving about 90 cycles for the vault controller.
+Tag loop. A link needs about 0.27 requests per clk_core cycle at full rate with packets of 2.5 flits on average. 32 tags cover a round trip of 32 / 0.27 = 118 cycles, of which the block alone uses about 9 + 3 + 8 + 6 = 26 (request pipeline, ingress crossing, response pipeline, read-out of a 4-flit response). Its share at full rate is far larger, because responses as long as the requests load the response link exactly to its own rate and leave in request order, so every late response leaves a backlog that holds tags until the tag limit holds back new requests. With packets of 1 to 4 flits the block keeps 2.7 flits per cycle when the vault controllers answer within about 30 cycles of a request's last flit, and single-flit packets need an answer within a few cycles.
 
 Staging size. A credit is held from the pick (cycle 3) until the cycle after the vault takes the flit from the port register (cycle 9 with a ready vault), 6 cycles. With STAGING_ENTRIES = S a vault can take at most (S + 1) / 6 flits per cycle. The uniform demand is 2.712 / 16 = 0.17 flits per cycle per vault, but a vault that catches up on a deep list needs its full rate of 0.5 (one flit every second cycle). S = 2 gives 0.5, the most that the pointer chase allows. S = 1 gives 0.33, and the workload then falls to 2.699 with a late data flit in the cadence check (design review R4).
 

@@ -82,8 +82,10 @@ class Slot:
 @dataclass
 class Link:
     open_packet: list = None
+    open_parity_errors: int = 0
     dropping: bool = False
     waiting: list = field(default_factory=list)
+    waiting_parity_errors: list = field(default_factory=list)
     slots: list = field(default_factory=list)
     next_tag: int = 0
     overflow: bool = False
@@ -183,8 +185,7 @@ class SbsModel:
             raise ValueError("link flit while rst_link_n is low")
         state = self.links[link]
         last = bool(side & SIDE_LAST)
-        if parity(data) ^ bool(side & SIDE_PARITY):
-            self.count("rx_parity_errors")
+        bad_parity = parity(data) ^ bool(side & SIDE_PARITY)
 
         if state.dropping:
             state.dropping = not last
@@ -195,13 +196,16 @@ class SbsModel:
 
         if state.open_packet is None:
             state.open_packet = []
+            state.open_parity_errors = 0
             state.unanswered += 1
         state.open_packet.append(data)
+        state.open_parity_errors += bad_parity
         if last or len(state.open_packet) == MAX_FLITS:
             if not last:
                 self.count("rx_length_errors")
                 state.dropping = True
             state.waiting.append(state.open_packet)
+            state.waiting_parity_errors.append(state.open_parity_errors)
             state.open_packet = None
             self.issue_waiting(link)
 
@@ -214,6 +218,10 @@ class SbsModel:
             return
         while state.waiting and self.outstanding(link) < min(self.tag_limit[link], TAGS):
             flits = state.waiting.pop(0)
+            # parity is checked as the core side reads the flits from the ingress buffer
+            errors = state.waiting_parity_errors.pop(0)
+            if errors:
+                self.count("rx_parity_errors", errors)
             tag = state.next_tag
             state.next_tag = (tag + 1) % TAGS
             state.slots.append(Slot(tag))
@@ -293,6 +301,7 @@ class SbsModel:
                 state.dropping = True
             state.open_packet = None
             state.waiting = []
+            state.waiting_parity_errors = []
             state.slots = []
             state.next_tag = 0
             if self.link_in_reset:
@@ -319,6 +328,7 @@ class SbsModel:
             state.open_packet = None
             state.dropping = False
             state.waiting = []
+            state.waiting_parity_errors = []
             state.overflow = False
             state.unanswered = 0
             state.partial = False

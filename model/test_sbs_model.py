@@ -346,6 +346,33 @@ class RequestErrors(unittest.TestCase):
         self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 1)
         self.assertEqual(model.requests[0].flits, [data])
 
+    def test_parity_counted_when_the_packet_leaves_the_buffer(self):
+        model = SbsModel()
+        model.reg_write(ADDR_TAG_LIMIT, 0)
+        data = header_flit(0x80)
+        model.link_flit(0, data, SIDE_LAST | (0 if parity(data) else SIDE_PARITY))
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
+        model.reg_write(ADDR_TAG_LIMIT, 32)
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 1)
+
+    def test_dropped_flits_not_counted(self):
+        model = SbsModel()
+        bad = header_flit(0x80)
+        bad_side = 0 if parity(bad) else SIDE_PARITY
+        send_packet(model, 0, 0x100, 4, last=False)
+        model.link_flit(0, bad, bad_side | SIDE_LAST)
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
+        model.reg_write(ADDR_TAG_LIMIT + 4, 0)
+        for _ in range(16):
+            send_packet(model, 1, 0, 1)
+        model.link_flit(1, bad, bad_side | SIDE_LAST)
+        model.link_reset()
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
+        model.reg_write(ADDR_TAG_LIMIT + 8, 0)
+        model.link_flit(2, bad, bad_side | SIDE_LAST)
+        model.core_reset()
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
+
     def test_good_parity_not_counted(self):
         model = SbsModel()
         send_packet(model, 3, 0x12345, 4)
