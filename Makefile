@@ -47,19 +47,25 @@ ci-steps: flow bench sim gate-placed gate-cases early route final gate-routed eq
 # structural checks and slack of the placed layout, against the open items
 GATE_STAGE = 3_place
 $(FLOW_REPORTS)/placed_checks.txt: $(ORFS_RESULTS)/3_place.odb $(call stamp,$(STAMPS)/placed_checks.sha256,\
-		$(LAYOUT_INPUTS) flow/stage_checks.tcl,$(LAYOUT_VALUES) GATE_STAGE)
+		$(LAYOUT_INPUTS) flow/stage_checks.tcl flow/shift_checks.tcl flow/modes.tcl,$(LAYOUT_VALUES) GATE_STAGE)
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl CHECK_STAGE=$(GATE_STAGE) \
 		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=placed_checks \
 		> $(FLOW_REPORTS)/placed_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/placed_checks.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_checks.tcl CHECK_STAGE=$(GATE_STAGE) \
+		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=placed_shift_checks \
+		> $(FLOW_REPORTS)/placed_shift_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/placed_shift_checks.log; exit 1; }
 
 # the same on the routed layout with extracted parasitics at both corners, with hold, wires and router violations
 $(FLOW_REPORTS)/routed_checks.txt: $(ORFS_RESULTS)/6_final.def $(call stamp,$(STAMPS)/routed_checks.sha256,\
-		$(LAYOUT_INPUTS) flow/stage_checks.tcl,$(LAYOUT_VALUES))
+		$(LAYOUT_INPUTS) flow/stage_checks.tcl flow/shift_checks.tcl flow/modes.tcl,$(LAYOUT_VALUES))
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) BOTH_CORNERS=1 run RUN_SCRIPT=$(CURDIR)/flow/stage_checks.tcl CHECK_STAGE=6_final \
 		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=routed_checks \
 		> $(FLOW_REPORTS)/routed_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/routed_checks.log; exit 1; }
+	$(ORFS) BOTH_CORNERS=1 run RUN_SCRIPT=$(CURDIR)/flow/shift_checks.tcl CHECK_STAGE=6_final \
+		CHECK_REPORT=$(abspath $@) FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) RUN_LOG_NAME_STEM=routed_shift_checks \
+		> $(FLOW_REPORTS)/routed_shift_checks.log 2>&1 || { tail -20 $(FLOW_REPORTS)/routed_shift_checks.log; exit 1; }
 
 .PHONY: gate-placed gate-routed gate-cases
 gate-placed: $(FLOW_REPORTS)/placed_checks.txt
@@ -70,10 +76,11 @@ gate-routed: $(FLOW_REPORTS)/routed_checks.txt
 	python3 flow/gate_flow.py $< --stage routed
 
 # the gate must reject a report with an unconstrained endpoint and an unlisted miss, and a routed report with
-# violations, an unrouted net, a hold miss and a missing figure, each on its own
+# violations, an unrouted net, a hold miss in either mode and a missing figure, each on its own
 gate-cases:
 	! python3 flow/gate_flow.py tests/cases/gate_flow/placed_checks.txt --pending tests/cases/gate_flow/pending --stage placed
-	for fault in "router_violations 3" "unrouted_nets 1" "hold_slack_ps_clk_link -4.0" "hold_slack_ps_clk_reg"; do \
+	for fault in "router_violations 3" "unrouted_nets 1" "hold_slack_ps_clk_link -4.0" "hold_slack_ps_clk_reg" \
+			"hold_slack_ps_clk_shift_ss -1.0" "hold_slack_ps_clk_shift_ff -0.5" "setup_slack_ps_clk_shift"; do \
 		sed -e "s/^$${fault% *} .*/$$fault/" -e "/^[a-z_]*$$/d" tests/cases/gate_flow/routed_checks.txt \
 			> $(FLOW_REPORTS)/routed_checks_bad.txt; \
 		if python3 flow/gate_flow.py $(FLOW_REPORTS)/routed_checks_bad.txt --pending tests/cases/gate_flow/pending \

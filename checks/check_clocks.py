@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Holds insertion delay, skew and the match to clk_core of each clock tree to their limits, a mode and corner a
-report."""
+report. In a mode where one clock drives every tree, the skew limit also holds across all their flops."""
 
 import argparse
 
@@ -41,6 +41,18 @@ def main():
             spread = tree["latest"] - tree["earliest"]
             verdict.item(f"skew {where}", spread <= args.skew,
                          f"by {tree['clock']}, {spread:.1f} ps from {tree['earliest']:.1f} to {tree['latest']:.1f} (limit {args.skew:g})")
+        # one domain in mode shift
+        domain = EXPECTED_CLOCK.get(mode)
+        trees = [report["trees"][port] for port in args.trees if port in report["trees"]]
+        if domain and len(trees) == len(args.trees):
+            earliest = min(trees, key=lambda tree: tree["earliest"])
+            latest = max(trees, key=lambda tree: tree["latest"])
+            spread = latest["latest"] - earliest["earliest"]
+            names = {id(tree): port for port, tree in report["trees"].items()}
+            verdict.item(f"skew {domain} domain {mode} {corner}", spread <= args.skew,
+                         f"{spread:.1f} ps from {earliest['earliest']:.1f} ({names[id(earliest)]} tree) to "
+                         f"{latest['latest']:.1f} ({names[id(latest)]} tree) over {len(trees)} trees "
+                         f"(limit {args.skew:g})")
         # the trees are matched to the clk_core tree, which only the mean arrivals show
         if "clk_core" in report["trees"]:
             core = report["trees"]["clk_core"]["mean"]

@@ -96,7 +96,7 @@ signoff-checks-cases:
 	$(call expect_failure,clocks,$(call check_clocks,$(CHECK_CASES)/clocks_func_ss_report.txt \
 		$(CHECK_CASES)/clocks_shift_ss_report.txt),1,"insertion clk_core func ss" \
 		"skew clk_core func ss" "parasitics shift ss" "insertion clk_core shift ss" \
-		"match clk_reg shift ss")
+		"match clk_reg shift ss" "skew clk_shift domain shift ss")
 	$(call expect_failure,offsets,$(call check_offsets,doc/offsets.rst,$(CHECK_CASES)/clocks_func_ss_report.txt),1,\
 		"offset pointer ss")
 	$(call expect_failure,offsets_plan,$(call check_offsets,$(CHECK_CASES)/offsets_plan_bad_row_report.txt,\

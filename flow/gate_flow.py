@@ -11,9 +11,11 @@ COUNTS = [
     "unconnected_supply_pins",
     "illegal_cell_placement",
 ]
-REQUIRED = COUNTS + ["macros", "setup_slack_ps_clk_core", "setup_slack_ps_clk_link", "setup_slack_ps_clk_reg"]
+REQUIRED = COUNTS + ["macros", "setup_slack_ps_clk_core", "setup_slack_ps_clk_link", "setup_slack_ps_clk_reg",
+                     "setup_slack_ps_clk_shift"]
 ROUTED_COUNTS = ["unrouted_nets", "router_violations"]
-ROUTED = ROUTED_COUNTS + ["hold_slack_ps_clk_core", "hold_slack_ps_clk_link", "hold_slack_ps_clk_reg"]
+ROUTED = ROUTED_COUNTS + ["hold_slack_ps_clk_core", "hold_slack_ps_clk_link", "hold_slack_ps_clk_reg",
+                          "hold_slack_ps_clk_shift_ss", "hold_slack_ps_clk_shift_ff"]
 
 
 def read_report(path):

@@ -14,15 +14,16 @@ synth = "$build/synth/sbs_synth.v"
 def = "$build/orfs/results/asap7/sbs/base/6_final.def"
 gds = "$build/orfs/results/asap7/sbs/base/6_final.gds"
 
-# The ECO keeps the base's pins, outline, placement and clock tree. Its new flops and their leaf buffers are
-# the only change of the trees.
+# The ECO keeps the base's pins, outline, placement and clock tree. Its new flops, their leaf buffers and the
+# buffer ahead of the clk_reg mux's clk_shift pins are the only change of the trees.
 [frozen]
 start = "$base/orfs/results/asap7/sbs/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_response_xbar.g_port*.checked*", "u_response_xbar.g_port*.response_beats*",
     "u_response_xbar.g_port*.dropping*", "u_response_xbar.g_port*.tail_mark*",
-    "u_response_xbar.g_output*.half_dropped*", "u_response_xbar.g_output*.wire_dropped*", "eco_clock_leaf_*"]
-reason = "the 188 flops of the change are new sinks, on 20 new leaf buffers that copy their neighbours' leaf buffers on the same parent nets"
+    "u_response_xbar.g_output*.half_dropped*", "u_response_xbar.g_output*.wire_dropped*", "eco_clock_leaf_*",
+    "eco_shift_match_*", "_157823_"]
+reason = "the 188 flops of the change are new sinks, on 20 new leaf buffers that copy their neighbours' leaf buffers on the same parent nets; one buffer ahead of the clk_shift pins of the clk_reg tree's root mux (_157823_ of r14) delays that tree in mode shift alone, so that the clk_shift domain meets its skew limit"
 
 # disturbance expected of the ECO, set before its first run
 [[goal]]
