@@ -60,8 +60,8 @@ The plan was reviewed before design work by reading concrete cases through it. E
    * - R10
      - The clk_reg tree is left out of the shift-mode match, so the register handshake sees about 300 ps of skew in test.
      - minor
-     - clk_link and clk_reg trees are matched to clk_core within 60 ps.
-     - The insertion-delay script at every corner and mode.
+     - clk_link and clk_reg trees are matched to clk_core within 60 ps, and the clk_shift domain meets the 60 ps skew limit across all three trees.
+     - The own clock check at every corner and mode, with the three trees as one domain in mode shift.
    * - R11
      - A packet without a last flag never completes in the FIFO, so no packet starts and no credit returns.
      - minor

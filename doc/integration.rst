@@ -10,6 +10,11 @@ Release 1.2 is the ECO of release 1.1 that drops the tails of cut responses at t
 * Registers. RSP_UNEXPECTED also counts the dropped tail flits of cut responses, each once. No register is added and no address moves.
 * Behaviour. A vault controller that cuts a response and sends its tail late no longer corrupts the response of another request. A vault that abandons a tail and then answers a new request of the same tag on the same vault has that response dropped as the tail (Interface of the SBS switch, Errors).
 
+Release 1.3 is layout e2, e1 with a buffer (HB2xp67) between clk_shift_root and the clk_shift input of the clk_reg tree's root mux, and one hold buffer (runs/eco.rst, clk_shift domain). A parent that has integrated release 1.2 must take in the following:
+
+* Timing. In mode shift the clk_reg tree arrives 56.8 ps later at SS and 27.8 ps later at FF, inside the span of the clk_core tree, so the clk_shift domain meets its skew limit of 60 ps at every corner (Latency and insertion delay). Mode func does not change.
+* Views. The netlist, SPEF and timing views change. The LEF abstract, the pins, the scan chains and the test patterns do not.
+
 
 The settings quoted below (flow/config.mk, flow/pins.tcl, flow/pdn.tcl and the constraints) are those of commit a40b43e, which run r12 used. The pins, the power grid and the constraints are the same in layout r11.
 
@@ -200,12 +205,12 @@ Each functional clock enters through a root mux (OA222x2) that passes clk_shift 
      - Pin
      - Period
      - Mode
-     - Sinks (run r12, a40b43e)
+     - Sinks (layout e2)
    * - clk_core
      - west, M4, y = 182.46 um
      - 678 ps
      - func
-     - 33,016 flops and the clock pins of the 24 SRAMs
+     - 33,204 flops and the clock pins of the 24 SRAMs
    * - clk_link
      - west, M6, y = 181.46 um
      - 1,000 ps
@@ -220,12 +225,12 @@ Each functional clock enters through a root mux (OA222x2) that passes clk_shift 
      - west, M4, y = 180.44 um
      - 5 ns
      - shift
-     - all 42,941 flops and the SRAMs, through the three trees
+     - all 43,129 flops and the SRAMs, through the three trees
 
 Latency and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables give the arrival of each tree at its flop clock pins, from the clock pin, on the routed and extracted layout of run r12 (flow of commit a40b43e), with derates, as the project's own clock check measured it. The mean is the latency that the port budgets count from (Port budgets), so the parent balances each clock pin against the mean of its mode and corner. The latest arrival is the insertion delay, with a limit of 380 ps on clk_core and clk_link, and the skew within a tree has a limit of 60 ps. Figures are in ps.
+The tables give the arrival of each tree at its flop clock pins, from the clock pin, on the routed and extracted layout e2, with derates, as the project's own clock check measured it. The mean is the latency that the port budgets count from (Port budgets), so the parent balances each clock pin against the mean of its mode and corner. The latest arrival is the insertion delay, with a limit of 380 ps on clk_core and clk_link, and the skew within a domain has a limit of 60 ps. Figures are in ps.
 
 Mode func:
 
@@ -240,22 +245,22 @@ Mode func:
      - Skew
    * - clk_core
      - SS
-     - 335.8
-     - 313.4
-     - 369.1
-     - 55.7
+     - 337.2
+     - 313.5
+     - 371.5
+     - 58.0
    * - clk_core
      - TT
-     - 258.5
-     - 241.1
-     - 289.2
-     - 48.1
+     - 259.5
+     - 241.2
+     - 289.8
+     - 48.6
    * - clk_core
      - FF
-     - 218.2
-     - 200.0
-     - 247.5
-     - 47.5
+     - 219.1
+     - 201.9
+     - 247.9
+     - 46.0
    * - clk_link
      - SS
      - 323.9
@@ -278,17 +283,17 @@ Mode func:
      - SS
      - 352.4
      - 351.2
-     - 352.9
-     - 1.7
+     - 352.8
+     - 1.6
    * - clk_reg
      - TT
      - 268.0
      - 266.4
-     - 268.6
-     - 2.2
+     - 268.5
+     - 2.1
    * - clk_reg
      - FF
-     - 222.6
+     - 222.5
      - 220.7
      - 223.2
      - 2.5
@@ -306,60 +311,60 @@ Mode shift, every tree from clk_shift:
      - Skew
    * - clk_core
      - SS
-     - 338.3
-     - 315.9
-     - 371.6
-     - 55.7
+     - 338.9
+     - 315.1
+     - 373.1
+     - 58.0
    * - clk_core
      - TT
-     - 260.1
-     - 242.7
-     - 290.8
-     - 48.1
+     - 260.5
+     - 242.2
+     - 290.7
+     - 48.5
    * - clk_core
      - FF
-     - 219.5
-     - 201.3
-     - 248.7
-     - 47.4
+     - 219.7
+     - 202.6
+     - 248.6
+     - 46.0
    * - clk_link
      - SS
-     - 326.3
-     - 320.3
-     - 331.4
+     - 325.5
+     - 319.5
+     - 330.6
      - 11.1
    * - clk_link
      - TT
-     - 247.2
-     - 242.6
-     - 251.3
-     - 8.7
+     - 246.6
+     - 242.0
+     - 250.8
+     - 8.8
    * - clk_link
      - FF
-     - 205.2
-     - 199.8
-     - 209.5
+     - 204.6
+     - 199.2
+     - 208.9
      - 9.7
    * - clk_reg
      - SS
-     - 306.8
-     - 305.6
-     - 307.3
+     - 363.5
+     - 362.3
+     - 364.0
      - 1.7
    * - clk_reg
      - TT
-     - 229.8
-     - 228.2
-     - 230.4
+     - 267.6
+     - 266.0
+     - 268.2
      - 2.2
    * - clk_reg
      - FF
-     - 187.3
-     - 185.4
-     - 187.9
+     - 215.1
+     - 213.2
+     - 215.7
      - 2.5
 
-Over all 42,941 flops the mean arrival from clk_shift is 335.5 ps at SS, 257.1 ps at TT and 216.2 ps at FF, the means of the three trees weighted by their flops. The clk_link and clk_reg trees are matched to clk_core within 60 ps in both modes. On r12 clk_link arrives 11.9 to 14.3 ps before clk_core, and clk_reg between 16.6 ps after it (func, SS) and 32.2 ps before it (shift, FF). The worst flop clock-pin slew is 42.0 ps, on clk_core at SS.
+In mode shift all 43,129 flops are in the clk_shift domain. They arrive from 315.1 to 373.1 ps at SS, 242.0 to 290.7 ps at TT and 199.2 to 248.6 ps at FF, and their mean arrival is 335.9 ps at SS, 257.3 ps at TT and 216.2 ps at FF. A buffer (HB2xp67) ahead of the clk_reg mux's clk_shift input holds the short clk_reg tree inside the span of clk_core in this mode. The clk_link and clk_reg trees are matched to clk_core within 60 ps in both modes: clk_link arrives 13.3 to 15.1 ps before clk_core, and clk_reg between 24.6 ps after it (shift, SS) and 4.6 ps before it (shift, FF). The worst flop clock-pin slew is 43.0 ps, on clk_core at SS.
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
@@ -584,7 +589,7 @@ The chain list of run r12 (flow of commit a40b43e, with the placement and chains
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layouts r12, r13 and r14 were written and each read back with ``make handoff-readback``, with the same figures apart from the cell count and hold in mode shift (runs, Hand-off views of r12, r13 and r14). The sign-off command has not judged them.
+``make handoff`` writes the views of the routed layout in the flow's build folder (handoff/). It fails after writing them if the extraction refused the layout. The views of layouts r12, r13, r14, e1 and e2 were written and each read back with ``make handoff-readback`` (runs/handoff.rst). For the ECO layouts the folder is given as ``FLOW_BUILD=build/eco``. The sign-off command has not judged them.
 
 .. list-table::
    :header-rows: 1

@@ -228,7 +228,7 @@ clk_reg  the same with clk_reg        test_mode ? clk_shift OA222x2_ASAP7_75t_SL
 
 The cell is fit for a clock root because, with test_mode held by case analysis in each mode and the unused clock held as well, its output follows one clock through one non-inverting stage, and both edges are timed through it. The third term is the consensus of the other two, so the output does not glitch even if test_mode changed while both clocks were high. The tree stage gives it the SLVT threshold and places it beside clk_shift. Synthesis derives the cell from an assignment, so another synthesis run, library or RTL change could map the root differently, and the layout flow takes the first cell behind each clock port that is not a buffer as the root without checking its type. Instantiating the cell in sbs_clock_mux, as sbs_clock_gate does for the clock gate, would fix it. That is an RTL change after the freeze, so it waits for the next RTL release and stays on the open list.
 
-Trees are built per domain from the mux at the root. Insertion delay is at most 380 ps on clk_core and clk_link, and skew within a domain at most 60 ps apart from scheduled offsets. The clk_link and clk_reg trees are matched to the clk_core insertion delay within 60 ps, because in mode shift all three run from clk_shift and the crossings become same-clock paths (design review R10).
+Trees are built per domain from the mux at the root. Insertion delay is at most 380 ps on clk_core and clk_link, and skew within a domain at most 60 ps apart from scheduled offsets. The clk_link and clk_reg trees are matched to the clk_core insertion delay within 60 ps, because in mode shift all three run from clk_shift and the crossings become same-clock paths (design review R10). Every flop is then in the clk_shift domain, so the skew limit also holds across the three trees. A tree that widens that domain gets a buffer ahead of its mux's clk_shift input, which delays it in mode shift alone.
 
 Port budgets. The link ports have 400 ps of the 1,000 ps outside, so the block's input and output registers stand at the pins, with about 570 ps inside less the tree's skew. The vault ports have 340 ps of 678 ps outside, leaving 318 ps after uncertainty, so the vault request port registers and response port registers stand at the east edge and drive or take the pins through at most a buffer. The register port has 5 ns each way of 10 ns.
 

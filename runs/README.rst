@@ -35,6 +35,9 @@ signoff r14        --release run, FAIL (mutants)  fcd15d4     +2.9 (SS)    n/a  
 eco b1 to b7       ECO trials, see record         draft       see record   n/a        see record n/a        0      n/a
 eco e1 (b8)        ECO, GDS, trial sign-off       3bbce35     +1.9 (SS)    n/a        +5.8 (FF)  n/a        0      27,025
 handoff e1         views written and read back    a453edd     -2.0 (views) n/a        +6.7 (FF)  n/a        n/a    n/a
+eco e2             ECO with clk_shift step, GDS   cef2fa5     +0.7 (gate)  n/a        +7.3 gate  n/a        0      27,025
+signoff e2         --release run, FAIL (goal)     cef2fa5     +1.9 (SS)    n/a        +5.8 (FF)  n/a        pass   27,025
+handoff e2         views written and read back    cef2fa5     -2.0 (views) n/a        +6.9 (FF)  n/a        n/a    n/a
 ================== ============================== =========== ============ ========== ========== ========== ====== ============
 
 Records: Sizing (sizing.rst), Workload throughput (workload.rst), Placement of the trial netlist (placement.rst), Mutants (mutants.rst), Review cases R17 to R25 (review_cases.rst), Clock trees, routing and finishing (clock_route.rst), Sign-off (signoff.rst), Hand-off views of r12, r13, r14 and e1 (handoff.rst), Functional ECO of release 1.2 (eco.rst).

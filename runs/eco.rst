@@ -19,6 +19,7 @@ Synthesis of the changed RTL gives 122,516 cells against 120,968. It restructure
 * The 12 changed registers get a few gates in front of their D pin, written by hand in eco/patches.txt: an AND with the new dropped flag at wire_from, and an OR with the flag, outside a core reset, at unexpected_response.
 * eco/eco.tcl adds 188 scan flops (the scan twins of the mapped flops), 1,321 gates and the 16 gates of the patches to r14's database, without its fill. Each new gate is placed at the mean of the leaves that drive it, or of its new neighbours, and legalized with every base cell locked. A leaf that drives a fanout tree of buffers is taken from the buffer of that tree that lies nearest. The new flops of one port follow a sibling register of the port (arrived, or half_valid of a link's output stage) in its scan chain, with a hold buffer (HB3xp67) at the end of the spliced run. Their clock is a new leaf buffer, a copy of the sibling's leaf buffer on the same parent net, placed beside them. The new nets are buffered and sized on placement parasitics, with the base's cells and other nets held, and routed incrementally.
 * eco/repair.tcl then extracts the routed layout and repairs setup and hold of the new logic, with the base's cells and clock nets held and locked, and slew and load after that. A last pass may mend paths of the base that the rerouted neighbours slowed by threshold changes of base cells, which keep their size and place. With the base's cells locked it found no change to make on commit 3bbce35, and the flow's own timing ends at -1.7 ps on a vault response input (+1.9 ps in the sign-off command). The repair runs three rounds, each with its routing.
+* eco/shift_match.tcl delays the clk_reg tree in mode shift alone, so that the clk_shift domain meets its skew limit (clk_shift domain, below).
 * Fill, the final report, the DEF and the GDS are made by the frozen flow's own stages, and eco/scan_chains.py writes the chains with the new flops.
 
 Equivalence of the result with the resynthesized RTL is proved by the sign-off command's equiv check and by the equivalence check of make eco-equivalence.
@@ -106,3 +107,27 @@ scan shift and reset simulations              pass               pass
 ============================================= ================== ==================
 
 The release run of release 1.2 on a clean clone of a453edd rebuilt the same layout and gave the same figures (runs/signoff.rst, "Tenth run, e1, release 1.2"), with the port skew of clk_core at 30.1 ps at SS against 20.4 ps on r14, within its limit of 33.9 ps. The setup figure is the worst vault response input into a port slot, as in release 1.1, slowed by 1 ps by rerouted neighbours. The flow's own timing reads such paths about 3 ps lower than the sign-off command, for the reason given in Integration of the SBS switch, Timing of the flow and of the sign-off command.
+
+clk_shift domain
+----------------
+
+In mode shift clk_shift drives all three trees through their root muxes, so every flop is in one domain, and the skew limit of 60 ps holds across it. The tree match of the base flow holds each tree's mean arrival within 60 ps of that of clk_core (design review R10), and the own clock check measured each tree alone, so neither showed that the 59 flops of the short clk_reg tree came 68.4 ps before the latest clk_core flop at SS on e1.
+
+The ECO's last layout step before fill (eco/shift_match.tcl) reads clock reports of the repaired layout in mode shift at SS, TT and FF, made by checks/clock_report.tcl one session a corner. A tree that widens the domain beyond both the aim of 55 ps and the clk_core tree's own spread gets a buffer between clk_shift_root and the two clk_shift pins of its root mux. Each listed cell is timed at the three corners with its two nets unwired. On e1 every one keeps the domain at the clk_core tree's spread, and HB2xp67 puts the clk_reg tree nearest the middle of the clk_core tree's span, so it is kept (HB1xp67 would leave 1.7 ps at FF). In mode func the mux passes clk_reg, and the buffer is not on its path. The later tree made one hold path in mode shift, into a clk_reg flop, miss by 21.8 ps at FF, and the hold repair of the same session, with every other cell held, added one hold buffer there. Layout e2 is e1 with these two cells, and the frozen check names the buffer and the clk_reg root mux (_157823_) as exceptions of the clock tree.
+
+The base flow's match is unchanged. The base is release 1.1's frozen r14, which make rebuilds byte for byte, and a change of its clock tree stage would rebuild it from that stage.
+
+The routed gates time mode shift too, at SS and FF (flow/shift_checks.tcl). On r14 they read +22.8 ps of hold in mode shift at SS and +7.2 ps at FF, so the routed hold repair of the base keeps its scenes (mode func at SS and FF, mode shift at FF). The ECO's hold repairs load mode shift at SS as well.
+
+Figures of the own clock check (ps; main build at commit cef2fa5, whose ECO layout the release run's clone rebuilt byte for byte):
+
+=========== ======================= ======================= ==================== ====================
+Corner      clk_reg flops, e1       clk_reg flops, e2       domain spread, e1    domain spread, e2
+=========== ======================= ======================= ==================== ====================
+SS          305.5 to 307.2          362.3 to 364.0          68.4                 58.0
+TT          228.2 to 230.3          266.0 to 268.2          63.1                 48.7
+FF          185.4 to 187.9          213.2 to 215.7          63.8                 49.4
+=========== ======================= ======================= ==================== ====================
+
+The spread at SS is the clk_core tree's own, from 315.1 to 373.1 ps. The routed gate reads hold in mode shift at +24.1 ps at SS and +7.3 ps at FF on e2, against +23.9 and +7.2 on e1, and setup unchanged.
+

@@ -148,3 +148,11 @@ shift   FF      clk_shift +1,555.1  +6.7
 ======= ======= ========= ========= ========
 
 The flat timing of the views, which uses the flow's extraction, reads -2.0 ps of setup on clk_core at SS, at u_response_xbar.g_port[3].g_slot[0].value[57] (a vault response input into a port slot, the path that was the worst in release 1.1 too), where r14's views read +0.6 ps. The sign-off command reads +1.9 ps on the same layout (runs/eco.rst), and the flow's extraction reads such ends about 3 ps lower than the command's (Integration of the SBS switch, Timing of the flow and of the sign-off command). A parent that times the views flat with the flow's extraction sees this miss, and one that uses the command's parasitics does not. Hold at FF is +9.0 ps on clk_core and +6.7 ps in mode shift, as on r14.
+
+Views of e2
+-----------
+
+Layout e2 is release 1.3, e1 with the clk_shift buffer ahead of the clk_reg mux and one hold buffer (runs/eco.rst, clk_shift domain). Its views were written by ``make handoff FLOW_BUILD=build/eco`` and read back by ``make handoff-readback FLOW_BUILD=build/eco`` with the hand-off rules of commit cef2fa5 (unchanged since 57f9369), in the main build, whose ECO layout the release run's clone and the CI run rebuilt byte for byte. The extraction took the layout clean at SS, TT and FF, and the read-back gave no FAIL line. The netlist has 160,856 instances, two more than e1's, and the abstract, the arc sets and the GDS's outline are those of e1. The bad cases were not run again, because the read-back rules did not change.
+
+Mode func reads as on e1 at every corner (setup -2.0 ps on clk_core at SS, hold +9.0 ps at FF). Mode shift reads setup +226.9 ps at SS, and hold +23.7 ps at SS, +16.3 ps at TT and +6.9 ps at FF, against +23.5, +16.0 and +6.7 ps on e1.
+

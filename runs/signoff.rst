@@ -397,3 +397,48 @@ record       fail       wire length 1,880,936 um, 4.1% over release 1.0's record
 ============ ========== ===================================================================================
 
 The ECO adds 73,000 um of wire, for the new logic and the neighbours that the router moved, so the record's wire length no longer holds. The record's routing figures were renewed from this layout afterwards with ``signoff run signoff/sbs_eco.toml --only routing --record`` (runs/signoff.csv). The own checks of ``make signoff`` (``make eco-checks``) all pass on e1: utilization, the clock trees in both modes at SS, TT and FF (clk_core insertion 371.5 ps and skew 58.0 ps at SS), the scheduled offsets (worst 13.3 ps from plan), hold buffers 4.37%, SLVT 8.05%, clock-pin slew, the scan shift simulation through the new chains and the reset simulations.
+
+Eleventh run, e2, release 1.3: SIGNOFF FAIL on the ECO's goal alone
+--------------------------------------------------------------------
+
+Layout e2 is e1 with a buffer ahead of the clk_reg mux's clk_shift input and one hold buffer (runs/eco.rst, clk_shift domain), configuration signoff/sbs_eco.toml of commit cef2fa5. The checkout was a clean clone of cef2fa5 with a copy of the main build, whose r14 and e2 came from the same scripts apart from one comment of eco/shift_match.tcl, so the content stamps kept r14 and e1's layout and redid the new step and everything after it. Its final DEF is byte for byte that of the main build and of the CI run on a clean clone of the same commit, which built everything from scratch beside it (MD5 d3f4acfc…). ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` took 9,539 s in all, with the CI run beside it for its first 40 minutes.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 440 s
+    PASS  equiv        6 of 6 items passed, 1124 s
+    PASS  bench        18 of 18 items passed, 1386 s
+    PASS  slack        36 of 36 items passed, 1594 s
+    PASS  mutants      2 of 2 items passed, 5479 s
+    PASS  clocks       16 of 16 items passed, 9241 s
+    PASS  sdc          25 of 25 items passed, 9244 s
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail nets_rerouted: 9723 (at most 4000) [open: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL sbs (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels,
+    faults
+
+============ ========== ===================================================================================
+Group        Verdict    Figures and findings
+============ ========== ===================================================================================
+frozen       pass       7 of 7; the clock tree with the new flops, their leaf buffers, the clk_shift buffer and
+                        the clk_reg root mux as its named exceptions; 2,470 cells added, 0 removed, resized or
+                        moved, 9,723 nets rerouted
+slack        pass       36 of 36; worst setup +1.9 ps (func, SS, vault3_rsp_data[57] into a port slot); worst
+                        hold +5.8 ps at FF in both modes (raddr_in[5] of g_link[3]'s low reorder SRAM); in
+                        mode shift hold +25.5 ps at SS and +17.0 ps at TT, setup +290.6 ps at SS
+clocks       pass       16 of 16; port skew of clk_core 30.1 ps at SS (limit 33.9), clk_shift 39.4 ps against
+                        250
+bench,       pass       18 of 18; gate simulation 24 of 24; lines 99.8%, branches 99.3%; mutants 26 of 30
+gatesim,                general (bar 26) and 17 of 20 control
+coverage,
+mutants
+power, ir    pass       277.0 mW; drop 2.09% on VDD and 2.48% on VSS
+goals        fail       nets_rerouted 9,723 against the ECO's own goal of 4,000, its open row
+record       pass       19 of 19 within 2% of runs/signoff.csv, whose wire length is e1's
+passed       pass       lock, size, design, structure, grid, placement, crossings, lvs, equiv, rtl,
+                        electrical, parasitics, corners, macros, routing, drc, sdc, constrained, exceptions
+============ ========== ===================================================================================
+
+The one failure is the listed row, so the release bars fail on nothing else. The own checks of ``make signoff`` all pass on e2: the clock trees in both modes at SS, TT and FF, with the clk_shift domain's spread over the three trees at 58.0, 48.7 and 49.4 ps (limit 60; on e1 68.4, 63.1 and 63.8), the scheduled offsets (worst 13.3 ps from plan), hold buffers 4.37%, SLVT 8.05%, utilization, clock-pin slew, the scan shift simulation and the reset simulations. The run was made without --record, so runs/signoff.csv stays as it was.
+
