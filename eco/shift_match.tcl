@@ -92,9 +92,9 @@ foreach port {clk_link clk_reg} {
     if {$widening <= 0} continue
 
     set sample [tree_sample $port]
-    set before {}
+    set latency {}
     foreach {corner scene} $corners {
-        dict set before $corner [pin_latency $sample -scenes $scene]
+        dict set latency $corner [pin_latency $sample -scenes $scene]
     }
     set mux [clock_root_mux $port]
     set pins [get_pins -of_objects $mux -filter "direction == input"]
@@ -120,7 +120,7 @@ foreach port {clk_link clk_reg} {
         set off_middle 0
         set delays {}
         foreach {corner scene} $corners {
-            set delay [expr {[pin_latency $sample -scenes $scene] - [dict get $before $corner]}]
+            set delay [expr {[pin_latency $sample -scenes $scene] - [dict get $latency $corner]}]
             lappend delays [format %.1f $delay]
             set spread [expr {max($spread, [domain_spread $corner $port $delay])}]
             lassign [dict get $arrivals $corner clk_core] core_earliest core_latest
@@ -147,12 +147,8 @@ if {![llength $added]} {
     return
 }
 
-# The later tree takes hold slack from the paths into it. Hold is mended in both modes at every loaded corner, with the
-# base's cells held in place and size, as in the repair rounds.
-set base_names {}
-foreach name [split [string trim [read [open $::env(ECO_BASE_CELLS)]]] \n] {
-    dict set base_names $name 1
-}
+# The later tree takes hold slack from the paths into it. Hold is mended in both modes at every loaded corner,
+# with every other cell held in place and size.
 set before {}
 set held {}
 foreach inst [$block getInsts] {
