@@ -171,7 +171,7 @@ Data-flit cadence. Without contention, data flit k (k = 1 to 3) of a packet appe
 
 Response latency. Let E0 be the clk_core edge at which a response flit moves on ``vault{j}_rsp_*``, and T the clk_link edge at which that flit first appears on ``link{i}_tx_*``. The flit is written into the egress buffer at the seventh clk_core edge after E0, and reaches the link port at the third clk_link edge after that write, provided the block holds a response credit and no earlier flit waits. The crossing is counted at its longest, 3 clk_link cycles, so the response latency is 1 plus the smallest whole number of cycles not less than (T - E0 - 3,000 ps) / 678 ps. The limit is 8 cycles. The design gives 8 when the crossing takes nearly its longest and 7 otherwise, so the largest figure over many flits is 8.
 
-Throughput. With all four links sending at one flit per clk_link cycle and vault addresses uniform over the 16 vaults, the block carries at least 2.7 request flits per clk_core cycle to the vault ports and 2.7 response flits per clk_core cycle to the link ports, with packets of 1 to 4 flits in equal shares, when the vault controllers take every offered flit and return responses as long as the requests within 30 clk_core cycles of a request's last flit. The link rate itself is 4 x 678 / 1,000 = 2.712 flits per clk_core cycle.
+Throughput. With all four links sending at one flit per clk_link cycle and vault addresses uniform over the 16 vaults, the block carries at least 2.7 request flits per clk_core cycle to the vault ports and 2.7 response flits per clk_core cycle to the link ports, with packets of 1 to 4 flits in equal shares, when the vault controllers take every offered flit and return responses as long as the requests, within 30 clk_core cycles of a request's last flit. The link rate itself is 4 x 678 / 1,000 = 2.712 flits per clk_core cycle.
 
 Registers
 ---------
