@@ -47,8 +47,8 @@ $(ECO_WORK)/edits.tcl: $(ECO_NETLIST) $(ORFS_RESULTS)/6_final.def $(call stamp,$
 ECO_SESSION = $(ECO_ORFS) BOTH_CORNERS=1 ECO_BASE_CELLS=$(abspath $(ECO_WORK))/base_cells.txt
 
 $(ECO_RESULTS)/5_2_repair.odb: $(ECO_WORK)/edits.tcl $(ORFS_RESULTS)/6_final.def $(call stamp,\
-		$(ECO_BUILD)/stamps/eco_5_2_route.sha256,$(LAYOUT_INPUTS) eco/eco.tcl eco/repair.tcl flow/modes.tcl \
-		tools/layout_commands.tcl $(FLOW_SDC) constraints/sbs_common.sdc constraints/sbs_shift.sdc,\
+		$(ECO_BUILD)/stamps/eco_5_2_route.sha256,$(LAYOUT_INPUTS) eco/eco.tcl eco/repair.tcl eco/reroute.tcl \
+		flow/modes.tcl tools/layout_commands.tcl $(FLOW_SDC) constraints/sbs_common.sdc constraints/sbs_shift.sdc,\
 		$(LAYOUT_VALUES) FLOW_THREADS ECO_NEW_SETUP_MARGIN ECO_NEW_HOLD_MARGIN ECO_BASE_SETUP_MARGIN ECO_REPAIR_ROUNDS \
 		ECO_SCAN_HOLD_CELL)
 	rm -rf $(ECO_BUILD)/orfs
@@ -82,8 +82,8 @@ ECO_SHIFT_SESSION = $(ECO_ORFS) run NUM_CORES=$(FLOW_THREADS) LOG_DIR=$(abspath 
 	RUN_SCRIPT=$(CURDIR)/checks/clock_report.tcl CHECK_ODB=5_2_repair.odb CHECK_MODE=shift
 
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_repair.odb $(call stamp,$(ECO_BUILD)/stamps/eco_5_2_shift.sha256,\
-		$(LAYOUT_INPUTS) eco/shift_match.tcl checks/clock_report.tcl checks/parasitics.tcl flow/clock_tree.tcl \
-		tools/layout_commands.tcl $(FLOW_SDC) constraints/sbs_common.sdc constraints/sbs_shift.sdc,\
+		$(LAYOUT_INPUTS) eco/shift_match.tcl eco/reroute.tcl checks/clock_report.tcl checks/parasitics.tcl \
+		flow/clock_tree.tcl tools/layout_commands.tcl $(FLOW_SDC) constraints/sbs_common.sdc constraints/sbs_shift.sdc,\
 		$(LAYOUT_VALUES) FLOW_THREADS ECO_NEW_SETUP_MARGIN ECO_NEW_HOLD_MARGIN ECO_SHIFT_SKEW ECO_SHIFT_CELLS)
 	rm -rf $(ECO_SHIFT_REPORTS)
 	mkdir -p $(ECO_SHIFT_REPORTS)

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SBS_HOME)/flow/modes.tcl
 source $::env(LAYOUT_COMMANDS_TCL)
+source $::env(SBS_HOME)/eco/reroute.tcl
 read_both_corners
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source $::env(LAYER_PARASITICS_FILE)
@@ -75,33 +76,7 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_names $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 0]
-    }
-}
-check_placement -verbose
-
-# wires of new, moved and resized cells taken off, so that the router connects them again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+set rerouted [legalize_and_reroute $before]
+puts "eco repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $rerouted nets routed again"
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb

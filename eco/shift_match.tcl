@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SBS_HOME)/flow/clock_tree.tcl
 source $::env(LAYOUT_COMMANDS_TCL)
+source $::env(SBS_HOME)/eco/reroute.tcl
 foreach file [concat $::env(SLOW_LIB_FILES) $::env(TYP_LIB_FILES) $::env(FAST_LIB_FILES)] {
     read_liberty $file
 }
@@ -181,36 +182,8 @@ foreach object $held {
 foreach inst $added {
     dict set before [$inst getName] {}
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 0]
-    }
-}
-check_placement -verbose
-
-# nets of new and moved cells routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set rerouted [legalize_and_reroute $before]
 puts "shift match: [expr {[llength [$block getInsts]] - [dict size $before] + [llength $added]}] cells added,\
-    [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+    $rerouted nets routed again"
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
