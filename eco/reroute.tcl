@@ -1,7 +1,7 @@
 # Legalization and routing after a repair round
 # The cells locked for the repair get their status from the record back. Every net of a cell that is new or
-# differs from its record loses its wires, so that the incremental route connects it again. Returns the count
-# of those nets.
+# differs from its record is routed again, and loses its wires first where it has any (a net that the repair
+# made or split has none). Returns the count of those nets.
 proc legalize_and_reroute {before} {
     set block [ord::get_db_block]
     detailed_placement
@@ -20,13 +20,15 @@ proc legalize_and_reroute {before} {
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set touched [$net getName] $net
             }
         }
     }
     dict for {name net} $touched {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
