@@ -207,9 +207,7 @@ Errors
 ================================================ ==========================================================================
 Case                                             Outcome
 ================================================ ==========================================================================
-rx flit with bad parity                          counted in RX_PARITY_ERRORS; the flit is passed on unchanged; a flit is checked
-                                                 when the core side reads it from the ingress buffer, so a flit dropped
-                                                 before then is not counted
+rx flit with bad parity                          counted in RX_PARITY_ERRORS; the flit is passed on unchanged
 packet reaches 4 flits without a last flag       the 4th flit ends it (req_last 1 at the vault); counted in RX_LENGTH_ERRORS;
                                                  later flits up to and including the next last flag are dropped, and their
                                                  credits are returned
@@ -226,6 +224,8 @@ response reaches 4 flits without last            the 4th flit ends it and is sen
                                                  through a link reset
 pointer word with bad parity                     counted in POINTER_PARITY_ERRORS; the buffer goes on with the word as read
 ================================================ ==========================================================================
+
+The block checks a request flit, for parity and, at the 4th flit, for a missing last flag, when the core side loads it into its output register or the register behind it, which hold the two oldest flits of the ingress buffer. A header that waits for a tag is therefore counted with the flit behind it even if a reset then drops them, and a flit that a reset drops further back is not counted.
 
 Each vault port counts the flits of the response that it is receiving. A vault controller sends the flits of one response without flits of another response between them, so the port's count is the response's length, and the port sees a response reach 4 flits without last when the link's reorder buffer cuts it. The tail of a cut response is therefore never taken as another request's response, however many requests of the link have been answered before it comes. The tag is not held back, because tags are allocated in request order and holding one would stop every later request of the link, so a tail that never comes stops nothing. A vault that abandons a tail and whose next response answers a new request with the same tag, on the same vault, has that response dropped as the tail, and the link then waits for it.
 

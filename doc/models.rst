@@ -225,7 +225,7 @@ The events are register writes and reads, request flits at a link port, response
 
 The reference model makes these choices where the interface leaves one open.
 
-* Parity errors are counted when the core side reads a packet's flits from the ingress buffer, which the model takes as the moment the packet gets its tag. Flits dropped before then, by a tail drop, an overflow or a reset, are not counted.
+* A request flit's parity error and length cut are counted when the core side loads the flit into its output register or the register behind it (Interface of the SBS switch, Errors). The model takes these two registers as the first two flits of the packets that wait for a tag, and loads the other flits of a packet when it gets its tag. A flit that a tail drop, an overflow or a reset drops before its load is not counted, and one that a reset drops after it stays counted.
 * VAULT_MAP and TAG_LIMIT read back the field as written, so a limit above 32 reads back as written and acts as 32. Bits outside the fields read as 0.
 * An errored response made by the block carries data 0 and has even parity bit 0.
 * A core reset while rst_link_n is low makes no errored responses, because the link layer is in reset too.
@@ -246,7 +246,7 @@ link_reset [begin or end]         rst_link_n asserted, released, or both
 reg_reset                         rst_reg_n pulse
 ================================= =======================================================
 
-Its unit tests cover decode with map shifts, tag order, tag limits including a lowered limit and a limit of 0, length errors, parity errors, unexpected responses, 5-flit responses, saturating counters, core resets with errored responses, partly sent responses and open packets, link resets with discarded responses, register resets, the trace reader, and the rules of the five reset counterexamples that the reference model can show (all but the credit hold, since it has no credits). The tests were seen to fail against versions of the model without the tag limit, the tail drop after a core reset, the partial-response completion, the link reset discard or the 4-flit response limit, and against versions without a flush at a second core reset, with a drop after a flush that ends at the 4th flit, without the drop after a length cut, with a drop that outlasts a link reset, or with parity counted as a flit arrives.
+Its unit tests cover decode with map shifts, tag order, tag limits including a lowered limit and a limit of 0, length errors and parity errors with the moment they are counted, unexpected responses, 5-flit responses, saturating counters, core resets with errored responses, partly sent responses and open packets, link resets with discarded responses, register resets, the trace reader, and the rules of the five reset counterexamples that the reference model can show (all but the credit hold, since it has no credits). The tests were seen to fail against versions of the model without the tag limit, the tail drop after a core reset, the partial-response completion, the link reset discard or the 4-flit response limit, and against versions without a flush at a second core reset, with a drop after a flush that ends at the 4th flit, without the drop after a length cut, with a drop that outlasts a link reset, with parity counted as a flit arrives, with the length cut counted as the 4th flit arrives, or with no flit counted before its packet gets a tag.
 
 Running the models
 ------------------

@@ -79,13 +79,22 @@ class Slot:
     discard: bool = False
 
 
+# Each stored request flit carries its marks: bad parity, and for the 4th flit of a packet without a last
+# flag, the length cut.
+@dataclass
+class FlitMarks:
+    bad_parity: bool
+    cut: bool
+
+
 @dataclass
 class Link:
     open_packet: list = None
-    open_parity_errors: int = 0
+    open_marks: list = None
     dropping: bool = False
     waiting: list = field(default_factory=list)
-    waiting_parity_errors: list = field(default_factory=list)
+    waiting_marks: list = field(default_factory=list)
+    loaded: int = 0
     slots: list = field(default_factory=list)
     next_tag: int = 0
     overflow: bool = False
@@ -196,21 +205,33 @@ class SbsModel:
 
         if state.open_packet is None:
             state.open_packet = []
-            state.open_parity_errors = 0
+            state.open_marks = []
             state.unanswered += 1
         state.open_packet.append(data)
-        state.open_parity_errors += bad_parity
-        if last or len(state.open_packet) == MAX_FLITS:
-            if not last:
-                self.count("rx_length_errors")
+        cut = not last and len(state.open_packet) == MAX_FLITS
+        state.open_marks.append(FlitMarks(bool(bad_parity), cut))
+        if last or cut:
+            if cut:
                 state.dropping = True
             state.waiting.append(state.open_packet)
-            state.waiting_parity_errors.append(state.open_parity_errors)
+            state.waiting_marks.append(state.open_marks)
             state.open_packet = None
+            state.open_marks = None
             self.issue_waiting(link)
 
     def outstanding(self, link):
         return len(self.links[link].slots)
+
+    # The core side checks a request flit as it loads it into its output register or the register behind
+    # it, which hold the two oldest flits of the ingress buffer. state.loaded counts the flits at the front
+    # of the waiting packets that are already checked.
+    def check_flits(self, marks):
+        errors = sum(mark.bad_parity for mark in marks)
+        cuts = sum(mark.cut for mark in marks)
+        if errors:
+            self.count("rx_parity_errors", errors)
+        if cuts:
+            self.count("rx_length_errors", cuts)
 
     def issue_waiting(self, link):
         state = self.links[link]
@@ -218,15 +239,18 @@ class SbsModel:
             return
         while state.waiting and self.outstanding(link) < min(self.tag_limit[link], TAGS):
             flits = state.waiting.pop(0)
-            # parity is checked as the core side reads the flits from the ingress buffer
-            errors = state.waiting_parity_errors.pop(0)
-            if errors:
-                self.count("rx_parity_errors", errors)
+            marks = state.waiting_marks.pop(0)
+            self.check_flits(marks[state.loaded:])
+            state.loaded = max(0, state.loaded - len(marks))
             tag = state.next_tag
             state.next_tag = (tag + 1) % TAGS
             state.slots.append(Slot(tag))
             vault = self.vault_of(flits[0])
             self.requests.append(VaultRequest(vault, (link << 5) | tag, list(flits)))
+        # the first waiting header waits for a tag; it and the flit behind it are loaded
+        front = [mark for marks in state.waiting_marks for mark in marks][:2]
+        self.check_flits(front[state.loaded:])
+        state.loaded = len(front)
 
     # responses
 
@@ -300,8 +324,10 @@ class SbsModel:
             if state.open_packet is not None:
                 state.dropping = True
             state.open_packet = None
+            state.open_marks = None
             state.waiting = []
-            state.waiting_parity_errors = []
+            state.waiting_marks = []
+            state.loaded = 0
             state.slots = []
             state.next_tag = 0
             if self.link_in_reset:
@@ -326,9 +352,11 @@ class SbsModel:
         self.link_in_reset = True
         for state in self.links:
             state.open_packet = None
+            state.open_marks = None
             state.dropping = False
             state.waiting = []
-            state.waiting_parity_errors = []
+            state.waiting_marks = []
+            state.loaded = 0
             state.overflow = False
             state.unanswered = 0
             state.partial = False

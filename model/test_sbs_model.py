@@ -346,14 +346,50 @@ class RequestErrors(unittest.TestCase):
         self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 1)
         self.assertEqual(model.requests[0].flits, [data])
 
-    def test_parity_counted_when_the_packet_leaves_the_buffer(self):
+    def send_bad(self, model, link, address, length):
+        """a packet of LENGTH flits, each with its parity bit inverted, last on the final flit"""
+        flits = [header_flit(address)] + [0xD000 + k for k in range(1, length)]
+        for index, data in enumerate(flits):
+            model.link_flit(link, data, request_side(data, index == length - 1) ^ SIDE_PARITY)
+
+    def test_parity_of_a_waiting_header_and_the_flit_behind_it(self):
+        # a header that waits for a tag sits in the output register and the flit behind it in the register
+        # behind that; both are checked, the third flit when the header moves
         model = SbsModel()
         model.reg_write(ADDR_TAG_LIMIT, 0)
-        data = header_flit(0x80)
-        model.link_flit(0, data, SIDE_LAST | (0 if parity(data) else SIDE_PARITY))
-        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
+        self.send_bad(model, 0, 0x80, 3)
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 2)
         model.reg_write(ADDR_TAG_LIMIT, 32)
-        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 1)
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 3)
+        self.assertEqual(len(model.requests), 1)
+
+    def test_parity_counted_with_the_waiting_header_before_a_core_reset(self):
+        # four single-flit packets with bad parity wait for a tag: the two oldest are counted, and the
+        # core reset that drops all four leaves the count as it is
+        model = SbsModel()
+        model.reg_write(ADDR_TAG_LIMIT + 4, 0)
+        for _ in range(4):
+            self.send_bad(model, 1, 0, 1)
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 2)
+        model.core_reset()
+        self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 2)
+        self.assertEqual(model.requests, [])
+
+    def test_length_cut_counted_at_the_load_of_the_4th_flit(self):
+        # a 6-flit packet is cut at its 4th flit, which stays behind the two loaded flits while the header
+        # waits for a tag; a core reset or a link reset drops it uncounted
+        for reset in ("core_reset", "link_reset", None):
+            with self.subTest(reset=reset):
+                model = SbsModel()
+                model.reg_write(ADDR_TAG_LIMIT + 8, 0)
+                send_packet(model, 2, 0x100, 6)
+                self.assertEqual(model.reg_read(ADDR_RX_LENGTH_ERRORS), 0)
+                if reset is not None:
+                    getattr(model, reset)()
+                model.reg_write(ADDR_TAG_LIMIT + 8, 32)
+                expected = 0 if reset is not None else 1
+                self.assertEqual(model.reg_read(ADDR_RX_LENGTH_ERRORS), expected)
+                self.assertEqual(len(model.requests), expected)
 
     def test_dropped_flits_not_counted(self):
         model = SbsModel()
@@ -369,6 +405,8 @@ class RequestErrors(unittest.TestCase):
         model.link_reset()
         self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
         model.reg_write(ADDR_TAG_LIMIT + 8, 0)
+        send_packet(model, 2, 0, 1)
+        send_packet(model, 2, 0, 1)
         model.link_flit(2, bad, bad_side | SIDE_LAST)
         model.core_reset()
         self.assertEqual(model.reg_read(ADDR_RX_PARITY_ERRORS), 0)
