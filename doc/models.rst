@@ -225,7 +225,7 @@ The events are register writes and reads, request flits at a link port, response
 
 The reference model makes these choices where the interface leaves one open.
 
-* A request flit's parity error and length cut are counted when the core side loads the flit into its output register or the register behind it (Interface of the SBS switch, Errors). The model takes these two registers as the first two flits of the packets that wait for a tag, and loads the other flits of a packet when it gets its tag. A flit that a tail drop, an overflow or a reset drops before its load is not counted, and one that a reset drops after it stays counted.
+* Parity errors and length cuts of request flits are counted at the load that Interface of the SBS switch, Errors, gives. The model takes the two loaded flits as the first two flits of the packets that wait for a tag, and loads the other flits of a packet when it gets its tag. Flits that a tail drop or an overflow drops are never stored, so never counted.
 * VAULT_MAP and TAG_LIMIT read back the field as written, so a limit above 32 reads back as written and acts as 32. Bits outside the fields read as 0.
 * An errored response made by the block carries data 0 and has even parity bit 0.
 * A core reset while rst_link_n is low makes no errored responses, because the link layer is in reset too.

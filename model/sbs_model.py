@@ -211,8 +211,7 @@ class SbsModel:
         cut = not last and len(state.open_packet) == MAX_FLITS
         state.open_marks.append(FlitMarks(bool(bad_parity), cut))
         if last or cut:
-            if cut:
-                state.dropping = True
+            state.dropping = cut
             state.waiting.append(state.open_packet)
             state.waiting_marks.append(state.open_marks)
             state.open_packet = None
